@@ -1,0 +1,73 @@
+// Two-entry pipeline station with a registered ready towards its sender.
+module spine_skid #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             in_fire;
+  logic             out_free;
+  logic             spare_valid_next;
+
+  assign in_fire = in_valid & in_ready;
+  assign out_free = ~out_valid | out_ready;
+
+  // SPARE ENTRY
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (out_free) begin
+      spare_valid_next = 1'b0;
+    end
+    else if (in_fire) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end
+    else begin
+      spare_valid <= spare_valid_next;
+      in_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && in_fire) begin
+      spare_data <= in_data;
+    end
+  end
+
+  // OUTPUT ENTRY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end
+    else if (out_free) begin
+      out_valid <= spare_valid | in_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (spare_valid) begin
+        out_data <= spare_data;
+      end
+      else if (in_fire) begin
+        out_data <= in_data;
+      end
+    end
+  end
+
+endmodule
