@@ -30,6 +30,11 @@ There is one clock, ``clk``, at both levels: 0.952 ns in functional mode and
   each input drops beats until a beat with ``_first``.
 * The partition accepts transfers at most 4 cycles after ``rst_n`` rises,
   the top at most 12 cycles after.
+* At the top the same holds: while the top is in reset ``host_in_ready``,
+  ``host_out_valid``, every ``chan_tx{c}_valid``, every ``chan_rx{c}_ready`` and
+  ``host_in_credit`` are low, and ``host_in_credit_init`` is high.
+  ``host_in_ready`` may rise before ``host_in_credit_init`` falls, for
+  configuration packets.
 
 ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` serve full scan. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unused. ``scan_en`` must be
@@ -291,10 +296,10 @@ round r, lane i codes segments 2 LANES r + 2 i (its A segment) and
 Cycle t of a round (t = 0 to 1663) carries symbol t / 2 of segment A (t even)
 or B (t odd) of every lane, lane 0 in the lowest three bits, so 3 x LANES bits.
 These bits follow each other, least significant bit first, into 32-bit words.
-A round is 156 x LANES words, whole at 4 and 8 lanes.
+A round is 156 x LANES words.
 
-A frame is 3 header words and then the rounds in order: 4995 words at 8
-lanes, 2499 at 4. Frame bit 0 is bit 0 of word 0, and each TLC cell takes
+A frame is 3 header words and then the rounds in order, 4,995 words at
+both 4 and 8 lanes (the 4,992 words of a page's 53,248 symbols). Frame bit 0 is bit 0 of word 0, and each TLC cell takes
 three consecutive frame bits from bit 0, least significant first, so every
 symbol fills one cell.
 
@@ -316,17 +321,26 @@ the set and checksum with the page and returns them on reads.
 
 On chan_rx the decoder takes frames whole, round robin over the four ports
 that offer a frame. After reset a port drops words until ``_first``. A frame
-is exactly 3 + 624 x LANES words from its ``_first`` word, and ``_last`` is not
-checked.
+is exactly 4,995 words from its ``_first`` word, and ``_last`` is not checked.
 
 Decoded segments
 ================
 
 Egress sends each decoded segment as a SEG_READ packet once its round is
 decoded, in page order. Its header holds type 0x9, the rx port number in bits
-5:4 (the spine sets bits 7:6 to the instance), the set and the tag of the frame,
+5:4, 0 in bits 7:6 (the spine sets them to the instance), the set and the tag of the frame,
 the segment index, and the error bit. The error bit is set when the frame's
 checksum differed, or the segment underran, or it had a nonzero tail symbol.
+
+Throughput
+==========
+
+With the host keeping to its credits and sending ahead, every ``chan_tx`` port
+ready and every LDPC decoder offering its frame words without gaps, each
+direction codes one symbol per lane per cycle: over a sustained workload the
+lanes step in at least 99% of the cycles from the first symbol to the last.
+A coded frame then moves at 0.75 words a cycle at 8 lanes. The table copy at a
+page start and the first words of a segment are the only planned pauses.
 
 Spine
 =====

@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+Before any design work the architecture was reviewed against the requirements
+alone. Each finding below is a case that failed when worked through the plan of
+that time, and the plan was fixed before the specification was written. A
+second review of the plan gave five more cases, which went into the
+specification. No requirement was eased.
+
+The last column names the test or run that covers each case, not its result.
+Where nothing covers a case yet, it says open.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Whole pages were steered through one 64-bit instance port with two
+       rounds of slots, so one page held ``host_in`` for about 4,352 cycles.
+       Four instances in turn reached 6,656 / 17,408 = 0.38 of the lane rate,
+       and one stalled channel port blocked all sixteen channels.
+     - high
+     - Segment packets, steered and merged one segment at a time, with credits
+       per instance. The merge starts a packet only when it can finish it
+       without a bubble. ``host_in`` is then 65% loaded.
+     - ``chiffchaff_esc_tb +test=workload`` (rates of all four instances),
+       ``chiffchaff_esc_tb +test=steering`` (one ``chan_rx`` held in mid-frame,
+       one ``chan_tx`` not ready)
+   * - 2
+     - At the cut-off the decoder truncated its low value. Whenever the
+       encoder's final offset was not zero, the last data bits came out one
+       too low (a segment ending in 1000 gave 0111).
+     - high
+     - The decoder rounds up at the cut-off and resolves the carry through its
+       pending word.
+     - ``model/test_esc_model.py``, ``esc_codec_tb +test=patterns`` (last data
+       bits a 1 and then zeros), ``esc_codec_tb +test=workload``
+   * - 3
+     - R could be up to 511 and V was loaded with 9 bits, so a segment that
+       starts with nine ones had V = 511, not below R. One segment in 512
+       decoded wrong without a flag.
+     - high
+     - Start with R = 256 and V equal to the first 8 bits. The length bound
+       still holds (2,087 bits against 2,057).
+     - ``model/test_esc_model.py``, ``esc_codec_tb +test=patterns`` (nine
+       leading ones, all ones)
+   * - 4
+     - On an idle spine the low half of a host beat reached the ingress input
+       register in cycle 4 and the gearbox sent the high half in cycle 5, over
+       the 4-cycle latency.
+     - high
+     - The latency counts each 64-bit half. The low half arrives in 3 cycles
+       and the high half in 4, the same for all four instances.
+     - ``tests/spine_latency_tb.sv``
+   * - 5
+     - With 180 + 30 + 180 um on a 400 um die the edge strips were 5 um wide.
+       The channel port buffers had no tapped rows there, and the top had
+       rails and straps only in the spine.
+     - high
+     - 16 um strips along the east and west edges with rows, taps, rails and
+       straps. The die is about 422 um wide.
+     - ``signoff run --early`` (tap rule, placed top), ``scripts/check_floorplan``
+   * - 6
+     - The 10 um pin channels between facing banks held rows too narrow for
+       taps, about 620 untapped row pieces, and the SRAM inputs' hold buffers
+       would have been placed there.
+     - high
+     - Pin channels and halos are placement blockages with no rows. The hold
+       buffers are placed at the channel mouths.
+     - ``signoff run --early`` (tap rule, placed partition),
+       ``scripts/check_floorplan``. Hold at FF into the SRAMs is judged only
+       by the full sign-off run.
+   * - 7
+     - A row of a page's table set was rewritten between the write and the
+       read. About one symbol in 16 used the changed row, and every segment
+       decoded wrong without a flag.
+     - medium
+     - An 8-bit checksum of the set goes in the frame header, and the decoder
+       flags a mismatch. Firmware must not rewrite a set that live pages use.
+       A generation count was not taken, because it would not survive a power
+       cycle while the NAND keeps the page.
+     - ``esc_codec_tb +test=checksum``
+   * - 8
+     - A reset came in mid-packet while the host buffer held the next beat
+       valid. After reset that data beat was taken as a header, and as a
+       broadcast write it could overwrite every table store. On ``chan_rx`` a
+       frame was taken up half way.
+     - medium
+     - Every stream carries ``_first``. After reset an input drops beats until
+       ``_first``, and a packet cut by reset is lost.
+     - ``esc_codec_tb +test=reset``, ``chiffchaff_esc_tb +test=reset``
+   * - 9
+     - At LANES = 5, 6 or 7 the 64 segments leave a partial last round. The
+       lane rate falls to 0.914, 0.889 and 0.914, and the frame length
+       changes.
+     - medium
+     - LANES is 4 or 8, and other values stop elaboration.
+     - Trial synthesis at 8, and at 4 if needed, chooses the value. A check
+       that 5 to 7 are refused is open.
+   * - 10
+     - A flag read after each page waited on egress behind a page packet of
+       up to 5,504 cycles, ingress stopped behind it, and the encode rate fell
+       to 0.63.
+     - medium
+     - Egress holds one whole response, and packets are segments. One
+       configuration read may be outstanding per instance.
+     - ``esc_codec_tb +test=config``
+   * - 11
+     - An ordered table that breaks the width rule, with an all-zero segment,
+       absorbed about 1,450 bits in 832 symbols. The decoder never reached its
+       bit count and never flushed, and egress waited for ever.
+     - medium
+     - Every decoder segment ends at symbol 832. It flushes, fills its slot
+       to 32 words and sets the underrun flag, and egress always sends 32
+       words a segment.
+     - ``esc_codec_tb +test=badtable``
+   * - 12
+     - The table bank at the end of the north bank row made the row 113.6 um
+       long. The encoder lanes east of it came to 80 to 97% while the middle
+       band was 15% full.
+     - medium
+     - The table bank is placed at the east end of the middle band. Both lane
+       regions come to about 71% at the first estimate.
+     - ``scripts/check_floorplan`` (macro places). Placed density per lane
+       region is open.
+
+Plan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 13
+     - The frame header was one 32-bit word. Since 32 is not a multiple of 3,
+       every shaped symbol after it straddled two TLC cells, and the cell
+       levels no longer followed the shaped distribution.
+     - high
+     - The header is three words, 96 bits or 32 whole cells, and the frame is
+       4,995 words. Each cell takes three consecutive frame bits, least
+       significant first, from frame bit 0.
+     - ``esc_codec_tb +test=workload``, ``chiffchaff_esc_tb +test=workload``
+   * - 14
+     - The LDPC engine returned the header as written, so a read came back
+       with the page tag of the old write and could not be matched to its
+       read command.
+     - high
+     - On ``chan_rx`` the LDPC engine puts the read command's tag into header
+       word 0 bits 31:16. Only the set and the checksum are stored with the
+       page.
+     - ``esc_codec_tb +test=workload`` (read tags differ from write tags)
+   * - 15
+     - After a reset in mid-page, ingress took up the page at its next segment
+       packet and coded the rest as if it were a page of its own.
+     - medium
+     - After reset ingress drops SEG_WRITE packets until one with index 0,
+       and returns a credit for each.
+     - ``esc_codec_tb +test=reset``
+   * - 16
+     - A reset cleared ingress's credits while the running host kept its
+       count, so the two disagreed from then on.
+     - medium
+     - ``ing_credit_init`` and ``host_in_credit_init`` are high during reset
+       and until the instance is ready. When one falls the host sets its count
+       for that instance to 4 x LANES.
+     - ``esc_codec_tb +test=reset``, ``chiffchaff_esc_tb +test=reset``
+   * - 17
+     - A frame with a checksum mismatch, or a segment that underran or had a
+       nonzero tail, went to the host as ordinary data. Only a sticky flag
+       recorded it.
+     - medium
+     - The SEG_READ header has an error bit, set for any of the three.
+     - ``esc_codec_tb +test=checksum``, ``esc_codec_tb +test=badtable``

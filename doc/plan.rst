@@ -1,0 +1,639 @@
+==========================
+Chiffchaff-ESC design plan
+==========================
+
+Chiffchaff-ESC is the endurance-shaping codec of the SSD controller. It sits
+between the host buffer and the sixteen per-channel LDPC engines. On writes it
+maps each scrambled page onto TLC levels so that the low threshold states are
+programmed more often, and on reads it removes the shaping from the
+ECC-corrected levels. ECC stays outboard of the shaping, so the LDPC parity is
+never shaped.
+
+We build it in ASAP7 at 1.05 GHz (SS, 0.63 V, 100 C) as one top level,
+``chiffchaff_esc``, which holds a spine and four instances of one hardened
+partition, ``esc_codec``. Each instance serves four NAND channels. What is seen
+at the ports and registers is given in the interface specification, and the
+bit-exact coding is that of the reference model. This plan gives the structure,
+the floorplan, the clocking and the budgets that follow from them.
+
+Figures marked as estimates come from this plan's own arithmetic. Trial
+synthesis and the first placement replace them, and the run that made each new
+figure is named where it is entered.
+
+Levels and sizes
+================
+
+==================  ============================  ====================  ===================================
+level               instances                     own cells (estimate)  macros
+==================  ============================  ====================  ===================================
+``esc_codec``       ``u_codec0`` to ``u_codec3``  62,500 at LANES = 8   8 fakeram_256x64, 1 fakeram7_128x64
+``chiffchaff_esc``  one                           30,000                the four partitions
+==================  ============================  ====================  ===================================
+
+That is 4 x 62,500 + 30,000 = 280,000 cells and 36 SRAMs as placed. Each level
+stays under the 110,000 synthesized cells that a sign-off run can take in one
+level.
+
+The sizing parameter is ``LANES``, the number of lanes per direction. A page
+of 64 segments is coded in rounds of 2 x LANES segments, and a round takes
+1,664 cycles whether it is full or not. Only 4 and 8 divide the page evenly:
+
+=====  ======  ==========================  ================
+LANES  rounds  last round                  lane rate
+=====  ======  ==========================  ================
+4      8       full                        1.000
+5      7       4 of 10 segments            64 / 70 = 0.914
+6      6       4 of 12 segments            64 / 72 = 0.889
+7      5       8 of 14 segments            64 / 70 = 0.914
+8      4       full                        1.000
+=====  ======  ==========================  ================
+
+At 5 to 7 the rate falls below 0.99 and the frame length changes, so the RTL
+stops elaboration at any value other than 4 or 8. After the first synthesis we
+keep the value whose total comes nearer 280,000 cells.
+
+The partition's cells by unit, all estimates:
+
+===============================================  ============  ============
+unit                                             LANES = 8     LANES = 4
+===============================================  ============  ============
+encoder lanes, about 3,000 cells each            24,000        12,000
+decoder lanes, about 3,000 cells each            24,000        12,000
+table register files (2 x 1,008 flops), loading  3,000         3,000
+ingress, egress, bank arbiters                   4,000         4,000
+packer, unpacker, channel port registers         5,000         4,000
+table-store control, flags, clock gates, reset   2,500         2,500
+partition                                        62,500        37,500
+===============================================  ============  ============
+
+At LANES = 4 about 40% of the partition comes off, and the subsystem comes to
+about 180,000 cells. Of the 62,500 cells about 11,000 are flops (estimate): the
+two table register files, about 400 per lane (two-word buffers, state and the
+pipeline register), and the port, slot and response registers.
+
+Clocks, reset and modes
+=======================
+
+There is one clock, ``clk``, at both levels, and nothing is asynchronous.
+Every port is timed to ``clk``.
+
+=====  ===================  ======================  ======================================
+mode   period               uncertainty             analysis
+=====  ===================  ======================  ======================================
+func   0.952 ns (1.05 GHz)  30 ps setup, 8 ps hold  setup at SS, hold at SS and FF, 5% OCV
+shift  10 ns (100 MHz)      30 ps setup, 8 ps hold  ``scan_en`` = 1 by case analysis
+=====  ===================  ======================  ======================================
+
+``rst_n`` is active low and synchronous to ``clk``. Every flop has a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset. Datapath flops without reset are qualified by valid bits that have one.
+The reset rules seen at the ports are collected under Reset below.
+
+Scan
+----
+
+We use full scan. Scan flops are swapped in after the floorplan, and the chains
+are stitched in placement order after a first global placement. The scan ports
+are declared in the RTL with ``scan_out`` tied low there.
+
+* Each partition has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``,
+  ``scan_en``), balanced within 10%. At about 11,000 flops (estimate) a chain is
+  about 1,375 flops long.
+* The top has 8 chains. Chain k threads the spine's own flops and then chain k
+  of ``u_codec0``, ``u_codec1``, ``u_codec2`` and ``u_codec3`` in that order.
+  A lockup latch, transparent while ``clk`` is low, is placed in the spine where
+  the chain enters each partition, 32 in all.
+* A top chain holds about 2,300 spine flops and 4 x 1,375 partition flops,
+  about 7,800 in all (estimate), so a load takes about 78 us at 10 ns.
+
+The latches are needed because every partition has its own clock tree. At the
+partition boundary the skew between the last spine flop and the first partition
+flop is not controlled in shift mode, and the latch gives the crossing half a
+period of hold margin.
+
+Clock gates
+-----------
+
+Clock gates are ICG cells behind one wrapper, with the test enable on
+``scan_en``. Each lane, each table register file and each port register group
+(``ing``, ``egr``, every ``chan_tx`` and every ``chan_rx``) has its own gate,
+28 per partition at LANES = 8. While reset is asserted every gate is enabled,
+to avoid a gated flop missing its synchronous reset.
+
+Data flow in one partition
+==========================
+
+Traffic arrives as segment packets: a 64-bit header beat and 32 data beats,
+one 256-byte segment. Configuration packets share the stream. The packet and
+field formats are in the interface specification (Packets).
+
+Encode direction
+----------------
+
+#. Ingress registers ``ing_*``, takes configuration packets to the table store,
+   and writes each segment into its slot in the encode segment buffer. A page
+   of 64 segments is dealt in rounds of 2 x LANES segments. Lane i gets
+   segments 2i and 2i + 1 of the round, its A and B segments.
+#. Ingress returns one ``ing_credit`` pulse for every slot that the lanes free.
+   It has 4 x LANES slots, two rounds.
+#. At page start the page's table set is copied into the encode table
+   registers and its checksum is computed.
+#. The encoder lanes run in lockstep on one round. A lane updates segment A
+   and segment B on alternate cycles and emits one 3-bit symbol each cycle.
+#. The packer takes one symbol from every lane each cycle, packs them least
+   significant bit first into 32-bit words, and sends the frame to the
+   ``chan_tx`` port that the page's channel field names.
+
+Decode direction
+----------------
+
+#. The unpacker takes frames whole from the four ``chan_rx`` ports in round
+   robin. Header word 0 names the set, and the set's copy into the decode table
+   registers starts as soon as it arrives.
+#. The decoder compares the checksum in the frame with the one it computes
+   during the copy. A mismatch marks every segment of the frame as bad.
+#. The decoder lanes take 3 x LANES bits a cycle from the unpacker and write
+   the decoded words through their two-word buffers into the decode segment
+   buffer.
+#. Once a round is decoded, egress sends its segments as SEG_READ packets in
+   page order. The error bit of a segment is set for a checksum mismatch, an
+   underrun or a nonzero tail. Egress also holds one whole configuration
+   response, which goes out between two segment packets, so ingress never
+   waits on egress.
+
+Segment buffers
+---------------
+
+Each direction has four 256x64 single-port banks. Lane i uses bank i mod 4, and
+owns four 256-byte slots there: A and B of the running round and of the next.
+At LANES = 8 a bank of 2 KiB holds the eight slots of two lanes. Lane accesses
+have priority over ingress (encode) and egress (decode).
+
+The bank bandwidth follows from the lane loop. A segment absorbs at most 8 bits
+a symbol (z is at most 8), and gets a symbol every other cycle, so one
+segment takes at most one 64-bit word every 16 cycles. On average it takes
+2,057 bits in 832 symbols, one word every 52 cycles.
+
+* A bank serves four segment streams at LANES = 8, so the lanes ask for at most
+  one word every 4 cycles.
+* A lane request waits at most for the three other streams of its bank, plus
+  the read latency. The two-word buffer holds at least 16 cycles of data, so
+  a lane need not wait on its bank.
+* Ingress needs 32 words per segment and one segment every 104 cycles
+  (1,664 / 16), 0.31 words a cycle, against at least 0.75 that the lanes leave
+  free. The decode side mirrors this for egress.
+
+Table store and table registers
+-------------------------------
+
+The table store is one 128x64 bank with 8 sets of 16 rows. A row packs the
+seven 9-bit boundaries of one quantized range into 63 bits. The page header
+selects the set by wear class (2 bits) and wordline layer group (1 bit).
+
+Each direction has its own table register file, 16 x 63 flops, which fans out
+to all lanes of that direction. The copy at page start is 16 consecutive reads
+that no configuration access splits, so a page always sees a whole set. An
+encode copy and a decode copy that meet on the bank are served one after the
+other, so one waits at most 16 cycles.
+
+The copy stops the lanes of that direction for about 18 cycles a page
+(estimate). Against 6,656 lane cycles a page at LANES = 8 that is a rate of
+0.997.
+
+Coded frame
+-----------
+
+Each segment is coded into exactly N_SEG = 832 symbols. Cycle t of a round
+carries symbol t / 2 of segment A (t even) or B (t odd) of every lane, lane 0 in
+the lowest three bits. A round is therefore 1,664 cycles and
+1,664 x 3 x LANES / 32 = 156 x LANES words.
+
+A frame is three header words and then the rounds. The header is 96 bits, so
+it fills exactly 32 TLC cells. Each cell takes three consecutive frame bits,
+least significant first, from frame bit 0, and every shaped symbol then lands
+in one cell. A page is 64 x 832 x 3 = 159,744 bits, 4,992 words, and the frame
+is 4,995 words at either value of LANES.
+
+The LDPC engine stores the frame with the page. On reads it puts the read
+command's tag into header word 0 bits 31:16 and returns the set and checksum
+as stored (interface specification, Coded frame).
+
+Lane loop
+---------
+
+Each segment keeps a range R of 9 bits, normalized to [256, 512), and an offset
+V in [0, R) (encoder) or a low register L (decoder). A segment starts with
+R = 256 and V equal to its first 8 data bits, so V < R holds from the start.
+
+* Stage 1. The row q = R[7:4] is selected from the table registers. The
+  encoder compares V with the seven boundaries B1 to B7 (B0 = 0, B8 = R) and
+  selects the symbol s. The decoder takes s from the unpacker.
+* Stage 2. The width B(s+1) - B(s) is formed, then V - B(s) (encoder) or
+  L + B(s) (decoder), the leading-zero count z of the width, and a left shift
+  by z of R and V (or L). The encoder shifts in z data bits, and the decoder
+  shifts out z bits.
+
+The two segments of a lane share one two-stage datapath, half a step apart.
+In one cycle stage 1 works on segment A while stage 2 finishes segment B, and
+the next cycle the other way round. Each update closes in two cycles with no
+bypass, and the lane emits one symbol every cycle.
+
+The decoder resolves carries with a pending word and a count of the all-ones
+words after it, so no bank word is written twice. When a carry resolves the
+run is written out, which can stall the lane array for a few cycles. At the
+cut-off the decoder rounds its low value up, as the interface specification
+gives (Interval update), because truncating there decodes the last data bits
+one too low.
+
+Segment length
+--------------
+
+The table rule keeps every width w within R x 2^-2.5 (32 w^2 <= R^2). A symbol
+therefore shifts in at least log2(R / w) >= 2.5 bits. Over n symbols the
+shifts add up to the sum of those terms plus log2 of the final range over the
+first, and since both lie in [256, 512) that last term is above -1. So n
+symbols shift in at least 2.5 n - 1 bits. With the 8 bits loaded at the start,
+832 symbols absorb at least::
+
+  8 + 2.5 x 832 - 1 = 2,087 bits
+
+against the 2,048 + 9 = 2,057 that the cut-off needs. The margin is 30 bits,
+about 12 symbols. A table that breaks the rule can leave a segment short, and
+the encoder then sets its overrun flag and the decoder its underrun flag. Every
+segment still ends after 832 symbols and 32 words.
+
+Top level
+=========
+
+Spine
+-----
+
+``host_in`` carries packets of 128-bit beats. The spine registers each beat at
+the south edge and steers every packet by its header: a SEG_WRITE to instance
+channel[3:2], a configuration packet to its instance field, or to all four when
+broadcast is set. Each instance has a flop FIFO with room for a whole segment
+packet (17 beats), a 128-to-64 gearbox and a station beside its partition's
+stream pins, all with valid/ready and skid buffers. Channel c belongs to
+instance c / 4 as its port c mod 4, and every channel pin is buffered once in
+the die-edge strip, with no register between the partition and the die pin.
+
+The gearbox halves the rate, so a 17-beat host packet takes 33 cycles to reach
+ingress. The FIFO takes the whole packet in 17 cycles and frees ``host_in`` for
+the other instances meanwhile, so a slow instance never holds the others back.
+
+On the return path each ``egr_*`` stream goes through a station and a FIFO that
+holds a whole SEG_READ packet (33 x 64 bits) to a round-robin merge, a 64-to-128
+gearbox and the ``host_out`` register at the south edge. The merge starts a
+packet only when the whole packet is in its FIFO, so it can send it without a
+bubble.
+
+Latency
+-------
+
+The latency on an idle path counts each 64-bit half, at most 4 cycles from
+acceptance to the instance's ingress input register, the same for all four
+instances. We meet it with the low half in 3 cycles and the high half in 4:
+
+===============================  ========  =========
+register                         low half  high half
+===============================  ========  =========
+host input register, south edge  1         1
+FIFO head                                  2
+instance station                 2         3
+ingress input register           3         4
+===============================  ========  =========
+
+The cycles count from the cycle in which ``host_in`` accepts the beat.
+
+The gearbox takes the low half straight from the host input register while the
+beat is written into the FIFO, and the high half from the FIFO head a cycle
+later. The station of each instance sits beside its partition's stream pins, so
+the last hop into ``ing_*`` is equally short for the near and the far pair. The
+long wire, up to about 190 um for the far pair, is between the host input
+register and the station.
+
+Credits
+-------
+
+Each ``ing_credit`` pulse reaches ``host_in_credit[i]`` through two registers,
+in order and without loss. ``host_in_credit_init`` is the OR of the four
+``ing_credit_init`` outputs and the spine's own reset, registered.
+
+Four instances each take 16 segments per 1,664-cycle round at LANES = 8. A
+segment packet is 17 host beats, so ``host_in`` carries 4 x 16 x 17 = 1,088
+beats in 1,664 cycles, a load of 65%. ``host_out`` carries the same.
+
+Throughput
+==========
+
+===================================================  ===========  ===========
+quantity                                             LANES = 8    LANES = 4
+===================================================  ===========  ===========
+symbols per segment                                  832          832
+cycles per round                                     1,664        1,664
+segments per round                                   16           8
+rounds per page                                      4            8
+words per round                                      1,248        624
+frame, with the three header words                   4,995 words  4,995 words
+``chan_tx`` or ``chan_rx`` words a cycle in a frame  0.75         0.375
+lane cycles per page                                 6,656        13,312
+``ing_*`` load (33 beats a segment)                  32%          16%
+``host_in`` load, four instances                     65%          33%
+data rate per instance and direction                 2.58 GB/s    1.29 GB/s
+===================================================  ===========  ===========
+
+The data rate is 16,384 bytes per 6,656 cycles at 1.05 GHz. The workload run of
+each testbench measures ``enc_lane_rate`` and ``dec_lane_rate``, symbols per
+lane-cycle from first to last symbol, against the specification's 0.99. The
+page-start table copy is the largest known loss, at 0.997 (estimate).
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The outline is a rectangle of about 1.5:1. It is fixed at RTL freeze from trial
+synthesis, so that standard cells (scan flops and taps included) plus macros
+fill 66% of the core::
+
+  A_core = (N x a + 8 x A_256 + A_128) / 0.66,   W = sqrt(1.5 A_core),   H = A_core / W
+
+The first estimate uses the cell count above and an average cell area from the
+flop share:
+
+====================================  ===============  ======
+term                                  basis            um2
+====================================  ===============  ======
+11,000 scan flops at 0.3645 um2       count estimated  4,010
+51,500 other cells at 0.083 um2       estimate         4,275
+8 fakeram_256x64 at 16.72 x 42.0 um   macro abstract   5,618
+1 fakeram7_128x64 at 16.72 x 21.6 um  macro abstract   361
+cells and macros                                       14,264
+core at 66%                                            21,612
+====================================  ===============  ======
+
+That gives 180 x 120 um. The height is rounded to an even number of 0.27 um
+rows, 444 rows or 119.88 um, so that both outline edges end on the same rail
+and the top's rows line up with every instance. The trial-synthesis figures
+replace the first two lines of the table, and the outline follows from the
+formula.
+
+Partition placement
+-------------------
+
+The partition is described in its R0 view, with the spine to the west.
+
+* The encode banks run along the north edge and the decode banks along the
+  south edge, in the west half, flush with the edges. The banks' pins are on
+  one short side, on M4, so each pair faces each other (MY, then R0) across a
+  10 um pin channel.
+* The pin channels and a 2 um halo round every bank are placement blockages
+  with no rows, kept for routing. The hold buffers of the SRAM inputs are
+  placed at the channel mouths, in the middle band.
+* The table bank sits at the east end of the middle band between the bank
+  rows, with its pins to the west. Ingress, egress, the bank arbiters and the
+  table-store control fill the rest of the band.
+* Encoder lanes fill the north half east of the banks, decoder lanes the south
+  half. Each table register file sits at the centroid of its lanes.
+* The packer, unpacker and channel port registers run along the east edge.
+
+The 10 um pin channel holds the 278 signal pins of a facing pair (139 a bank).
+Wires leave the pins on M4 and turn south to the mouth on M3 and M5. At 36 nm
+(M3) and 48 nm (M5) pitch the channel has 277 + 208 = 485 vertical tracks, so
+the pair uses 57% of them before straps.
+
+The sizes along the bank rows:
+
+=======================================  ================================  ===============
+item                                     derivation                        size
+=======================================  ================================  ===============
+facing pair                              16.72 + 10 + 16.72                43.44 um
+bank row, flush at the west edge         43.44 + 2 x 2 + 43.44 + 2         92.88 um
+bank row depth, flush at the north edge  42.0 + 2                          44.0 um
+middle band height                       120 - 2 x 44                      32.0 um
+table bank with halos                    (16.72 + 4) x (21.6 + 4)          20.72 x 25.6 um
+east column                              packer, unpacker, port registers  8.0 um
+lane region, each half                   (180 - 92.88 - 8) x 60            4,747 um2
+=======================================  ================================  ===============
+
+With the table bank at the end of the north row, that row was 113.6 um long,
+the encoder lanes came to 80 to 97% and the middle band to 15%. The table bank
+is therefore placed in the band. The densities at the first estimate, with
+cells at the partition's average area of 0.1325 um2:
+
+==========================================  =============  ============  ============  =========
+region                                      cells          cell um2      region um2    density
+==========================================  =============  ============  ============  =========
+encoder lanes and table register file       25,500         3,380         4,747         71%
+decoder lanes and table register file       25,500         3,380         4,747         71%
+middle band less the table bank             6,500          862           2,442         35%
+east column                                 5,000          663           960           69%
+==========================================  =============  ============  ============  =========
+
+All four rows of the table are estimates. The middle band is left light on
+purpose, because it also takes the hold buffers and the 64-bit buses between
+the banks, the lanes and the stream pins. Over the placeable area, 12,896 um2,
+the cells come to 64%.
+
+Partition pins
+--------------
+
+Signals route on M2 to M6, and pins are on M4 and M6.
+
+============  ====================================================  ====  ========================
+edge (R0)     pins, north to south                                  pins  place
+============  ====================================================  ====  ========================
+west          ``ing_*``, ``clk``, ``rst_n``, ``scan_*``, ``egr_*``  157   middle band, 32 um
+east          ``chan_tx0``, ``chan_rx0`` and so on to ``chan_rx3``  288   whole edge, 15 um a port
+north, south  none                                                  0
+============  ====================================================  ====  ========================
+
+The west pins stay within the middle band, since the bank rows block M4 at the
+west edge, and they sit next to ingress and egress. The east order is the LDPC
+engines' order. In the MY instances the east edge faces west and the order
+north to south is unchanged, so every channel runs straight across the strip
+to its die pins.
+
+Top outline
+-----------
+
+============  ==============================================  ===
+item          derivation                                      um
+============  ==============================================  ===
+edge strips   at least 14 um for tapped rows, 2 um of margin  16
+spine column  first outline                                   30
+die width     16 + 180 + 30 + 180 + 16                        422
+row channel   plain channel, the requirement's maximum        12
+die height    2 + 120 + 12 + 120 + 2                          256
+============  ==============================================  ===
+
+``u_codec0`` is placed south-east (R0), ``u_codec1`` south-west (MY),
+``u_codec2`` north-east (R0) and ``u_codec3`` north-west (MY). The south row
+is the near pair, since the host ports are on the south edge.
+
+* The edge strips hold the 1,152 channel port buffers (72 pins a channel),
+  with taps, rails and straps. The buffers take about 42 um2 on each side, 1%
+  of a strip, so the strip width is set by the tap rule, not by area. Rows
+  under 14 um beside a partition get no taps.
+* The row channel has no rows, since it is under 14 um. It carries the top's
+  straps and routing only.
+* The spine column holds the spine's logic, its clock tree and the stations.
+
+At the first estimate the spine does not fit its 30 um column. Its FIFOs alone
+are 4 x (17 x 128 + 33 x 64) = 17,152 flops, and with the other registers about
+18,250 flops at 0.3645 um2 and 11,750 other cells at 0.08 um2 it comes to about
+7,590 um2 (estimate), against 30 x 252 = 7,560 um2 (the column's rows stop
+2 um from the north and south die edges, as the partitions do). We therefore
+size the spine like a partition, W_spine = A_spine / (0.66 x 252 um), which at
+the estimate is 46 um and makes the die 438 um wide. The column width is fixed from the top's
+trial synthesis, and 422 um stands until then.
+
+Top pins
+--------
+
+========================  =======================================  ====  ======
+pins                      edge                                     pins  layers
+========================  =======================================  ====  ======
+``host_in_*``             south, within the spine                  137   M5, M7
+``host_out_*``            south, within the spine                  132   M5, M7
+``clk``, ``rst_n``, scan  south, within the spine                  19    M5, M7
+channels 0 to 3           east, south half, opposite ``u_codec0``  288   M4, M6
+channels 8 to 11          east, north half, opposite ``u_codec2``  288   M4, M6
+channels 4 to 7           west, south half, opposite ``u_codec1``  288   M4, M6
+channels 12 to 15         west, north half, opposite ``u_codec3``  288   M4, M6
+========================  =======================================  ====  ======
+
+The 288 south pins in 30 um use every fourth M5 track and every third M7 track
+on alternate pins. Signals route up to M7, and M8 and M9 are kept for power.
+
+Power grid and IR drop
+======================
+
+The partition has M1 and M2 rails and M5 and M6 straps, with the M6 straps as
+its power pins. The M5 straps cross the banks' M4 supply stripes, so every bank
+is fed along its whole length. The top has M1 and M2 rails in the spine and the
+edge strips, M5 and M6 straps there and in the row channel, and M8 and M9
+straps over the whole die, joined to the partitions' M6 pins. The supply is a
+staggered VDD and VSS bump array on M9 at about 40 um pitch, about 67 sites on
+the first outline (estimate).
+
+The static IR drop limit is 3% per rail. Since the drops of the two levels add,
+we share it out as follows:
+
+==================  ============  =======================  =======================================
+level               share         at 0.63 V                path
+==================  ============  =======================  =======================================
+``esc_codec``       0.75%         4.7 mV                   M6 pins down to the M1 rails
+``chiffchaff_esc``  2.25%         14.2 mV                  bumps through M9 and M8 to the M6 pins
+==================  ============  =======================  =======================================
+
+The partition's path is short and dense, from its own M6 pins to the rails,
+while the top carries the current of all four partitions and the spine from the
+bumps. The top therefore gets three quarters of the budget.
+
+The SRAMs are taken at 2.0 mW per 256x64 and 1.2 mW per 128x64 at full load,
+17.2 mW per partition and 68.8 mW for the subsystem. The logic's power comes
+from the activity of the workload run. The partition is analysed from its M6
+pins and the top from the bumps.
+
+Budgets
+=======
+
+Ports
+-----
+
+In mode func the top ports have these external delays, on the 952 ps period
+less the 30 ps setup uncertainty:
+
+===================================  ==============  ===================
+ports                                external delay  left inside the die
+===================================  ==============  ===================
+``host_in_*``, ``host_out_*``        475 ps          447 ps
+``chan_tx{c}_*``, ``chan_rx{c}_*``   400 ps          522 ps
+===================================  ==============  ===================
+
+The host ports meet a register at the south edge, so their 447 ps cover only
+the pin's buffer and wire. A channel's 522 ps are split between the top (die
+pin, strip buffer and about 20 um of wire) and the partition (pin to port
+register). That split, and the budgets of the partition's stream ports, are
+derived in the constraints note from the floorplan estimates. They are
+rebudgeted once from flat timing of the first routed assembly and then frozen.
+
+Lane loop timing
+----------------
+
+Each stage of the loop has one 952 ps period. Less the 30 ps uncertainty,
+about 70 ps of clock-to-output and setup, and 5% OCV, about 810 ps are left for
+logic and wire (estimate).
+
+=====  ===============================================================  =================
+stage  work                                                             levels (estimate)
+=====  ===============================================================  =================
+1      row select by R[7:4], with the table registers' fan-out buffers  7
+1      seven 9-bit compares with V                                      5
+1      symbol encode, select B(s) and B(s+1)                            6
+2      width and V - B(s) (or L + B(s)), 9 bits                         6
+2      leading-zero count of the width                                  4
+2      shift by z of R and V (or L), data bits in or out                4
+=====  ===============================================================  =================
+
+Stage 1 is about 18 levels and stage 2 about 14. At about 25 ps a level at SS
+(estimate) that is 450 ps and 350 ps, plus the wire from the table registers,
+which fan out to every lane over up to about 80 um. Stage 1 is the one to
+watch, and the table register file is placed at the centroid of its lanes for
+that reason.
+
+SRAM paths
+----------
+
+The SRAM models give 218 ps from clock to read data, and 50 ps setup and hold
+on the inputs. These models are typical only, so every SRAM timing figure at SS
+and FF is an estimate. The 50 ps hold needs about five buffers on each SRAM
+input (estimate), placed at the channel mouths.
+
+Cell mix
+--------
+
+SLVT cells are at most 28% of the cells of each level, and LVT is not limited.
+
+Reset
+=====
+
+The top registers ``rst_n`` once at the south edge and sends one pipelined copy
+to each instance, with the same number of stages for all four, so the four
+partitions leave reset in the same cycle. Each partition registers ``rst_n``
+at its pin and fans it out.
+
+The host buffer and the LDPC engines keep running through our reset. The
+minimum reset lengths and the rules that follow are given in the interface
+specification (Clock, reset and test, and Credits). In short:
+
+* No port accepts or offers a transfer while the logic behind it is in reset,
+  and the top keeps ``host_in_ready`` low until ``host_in_credit_init`` falls.
+* Every stream marks its packet or frame starts with ``_first``. After reset an
+  input drops beats until a ``_first``, and an output cut by reset starts its
+  next packet with ``_first``.
+* After reset ingress drops SEG_WRITE packets until one with index 0, and
+  returns a credit for each, so a page cut by reset is dropped whole.
+* ``ing_credit_init`` (``host_in_credit_init`` at the top) is high during reset
+  and until the instance is ready again. When it falls, the host sets its count
+  to 4 x LANES.
+* The table store keeps its contents. The flags are cleared, and the table
+  registers are loaded again at the next page start.
+
+The partition must accept transfers within 4 cycles of the end of reset. Its
+input register, one fan-out stage and the registered ready take 3. The top has
+12 cycles, spent on its own register, at most 3 stages to the partitions, the
+partition's 4, at most 2 registers back for the credit init and the registered
+``host_in_ready``, 11 in all.
+
+Open points
+===========
+
+* Every cell count, area and density above is an estimate until trial
+  synthesis and the first placement.
+* The spine is over its 30 um column at the first estimate. Its width, and with
+  it the die width, is fixed from the top's trial synthesis.
+* SRAM timing rests on typical-only models.
+* The SRAMs have no test logic of their own, and no memory BIST is planned.
