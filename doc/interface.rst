@@ -18,8 +18,8 @@ There is one clock, ``clk``, at both levels: 0.952 ns in functional mode and
 
 * The partition must see ``rst_n`` low for at least 8 cycles, the top for at
   least 16. Shorter pulses have no specified effect.
-* While ``rst_n`` is low, and until the first ready or valid rises after it,
-  no port accepts or offers a transfer: every ``*_ready`` and every
+* From the first clock edge that samples ``rst_n`` low, and until the first
+  ready or valid rises after it, no port accepts or offers a transfer: every ``*_ready`` and every
   ``*_valid`` output is low, ``ing_credit`` is low and ``ing_credit_init`` is
   high.
 * A reset clears all state except the table store contents, which survive it.
@@ -197,7 +197,9 @@ quantized range: B_i is in bits 9 i - 1 : 9 (i - 1). Bit 63 is stored and read
 back, and the lanes ignore it. The store is not reset.
 
 ROW_WRITE writes the first data word to the row named by set and row. ROW_READ
-answers with ROW_DATA: the request header with type 0xA, then the row word.
+answers with ROW_DATA: the request header with type 0xA, then the row word. A
+response header repeats the whole request header, reserved bits included, with
+only the type changed.
 The table store's contents are never changed by the hardware.
 
 Flags
