@@ -30,9 +30,12 @@ There is one clock, ``clk``, at both levels: 0.952 ns in functional mode and
   each input drops beats until a beat with ``_first``.
 * The partition accepts transfers at most 4 cycles after ``rst_n`` rises,
   the top at most 12 cycles after.
-* At the top the same holds: while the top is in reset ``host_in_ready``,
-  ``host_out_valid``, every ``chan_tx{c}_valid``, every ``chan_rx{c}_ready`` and
-  ``host_in_credit`` are low, and ``host_in_credit_init`` is high.
+* At the top ``host_in_ready`` and ``host_out_valid`` are low from the first
+  edge that samples ``rst_n`` low. The top passes its reset to the partitions
+  through a three-stage pipeline, so every ``chan_tx{c}_valid`` and
+  ``chan_rx{c}_ready`` is low, ``host_in_credit`` is low and
+  ``host_in_credit_init`` is high from the fourth such edge. The partitions'
+  logic is not in reset before then.
   ``host_in_ready`` may rise before ``host_in_credit_init`` falls, for
   configuration packets.
 

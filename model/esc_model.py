@@ -197,3 +197,348 @@ def decode_segment(symbols, rows):
         data = low << -extra
     data &= 2**SEG_BITS - 1
     return int_to_words(data), not cut, tail
+
+
+# PACKET HEADERS
+
+SEG_WRITE = 0x1
+ROW_WRITE = 0x2
+ROW_READ = 0x3
+FLAG_READ = 0x4
+SEG_READ = 0x9
+ROW_DATA = 0xA
+FLAG_DATA = 0xB
+
+DATA_BEATS = {SEG_WRITE: SEG_WORDS, ROW_WRITE: 2, ROW_READ: 0, FLAG_READ: 0,
+              SEG_READ: SEG_WORDS, ROW_DATA: 1, FLAG_DATA: 1}
+
+HEADER_FIELDS = {
+    "type": (0, 4),
+    "channel": (4, 4),
+    "set": (8, 3),
+    "error": (11, 1),
+    "index": (12, 6),
+    "tag": (24, 16),
+    "instance": (40, 2),
+    "broadcast": (42, 1),
+}
+
+RESERVED_MASK = (0x3F << 18) | (((1 << 21) - 1) << 43)
+
+
+def make_header(ptype, **fields):
+    word = ptype & 0xF
+    for name, value in fields.items():
+        low, width = HEADER_FIELDS[name]
+        word |= (value & ((1 << width) - 1)) << low
+    return word
+
+
+def parse_header(word):
+    out = {}
+    for name, (low, width) in HEADER_FIELDS.items():
+        out[name] = (word >> low) & ((1 << width) - 1)
+    out["row"] = (word >> 12) & 0xF
+    out["reserved"] = word & RESERVED_MASK
+    return out
+
+
+def set_field(word, name, value):
+    low, width = HEADER_FIELDS[name]
+    mask = ((1 << width) - 1) << low
+    return (word & ~mask) | ((value << low) & mask)
+
+
+def seg_write_packet(channel, table_set, index, tag, words):
+    head = make_header(SEG_WRITE, channel=channel, set=table_set, index=index, tag=tag)
+    return [head] + list(words)
+
+
+def page_packets(channel, table_set, tag, segments):
+    return [seg_write_packet(channel, table_set, k, tag, segments[k]) for k in range(len(segments))]
+
+
+def row_write_packet(table_set, row, word, tag=0, instance=0, broadcast=0):
+    head = make_header(ROW_WRITE, set=table_set, index=row, tag=tag,
+                       instance=instance, broadcast=broadcast)
+    return [head, word, 0]
+
+
+def row_read_packet(table_set, row, tag=0, instance=0, broadcast=0):
+    return [make_header(ROW_READ, set=table_set, index=row, tag=tag,
+                        instance=instance, broadcast=broadcast)]
+
+
+def flag_read_packet(tag=0, instance=0, broadcast=0):
+    return [make_header(FLAG_READ, tag=tag, instance=instance, broadcast=broadcast)]
+
+
+def set_row_packets(table_set, rows, instance=0, broadcast=0):
+    """ROW_WRITE packets that load a whole set."""
+    packets = []
+    for q, row in enumerate(rows):
+        word = pack_row(row) if isinstance(row, list) else row
+        packets.append(row_write_packet(table_set, q, word, instance=instance, broadcast=broadcast))
+    return packets
+
+
+# FLAGS
+
+ENC_OVERRUN = 1 << 0
+DEC_UNDERRUN = 1 << 1
+DEC_CHECKSUM = 1 << 2
+DEC_TAIL = 1 << 3
+
+
+# SPECIAL TABLES
+
+def largest_row(q):
+    """Legal row with every boundary as high as the rule allows."""
+    r_min, _ = row_range(q)
+    w_max = max_width(r_min)
+    b7 = r_min - 1
+    return [min(i * w_max, b7 - (7 - i)) for i in range(1, 8)]
+
+
+def smallest_row(q):
+    """Legal row with every boundary as low as the rule allows."""
+    r_min, r_max = row_range(q)
+    w_max = max_width(r_min)
+    b7 = r_min - 1
+    while all(32 * (r - (b7 - 1)) ** 2 <= r * r for r in range(r_min, r_max + 1)):
+        b7 -= 1
+    return [max(i, b7 - (7 - i) * w_max) for i in range(1, 8)]
+
+
+def wide_first_row(q, share=0.30):
+    """Ordered row whose first width is share x R, so it breaks the rule."""
+    r_min, r_max = row_range(q)
+    b1 = round(share * (r_min + r_max) / 2)
+    step = (r_min - 1 - b1) // 6
+    return [b1 + step * i for i in range(7)]
+
+
+def rows_words(rows):
+    return [pack_row(row) if isinstance(row, list) else row for row in rows]
+
+
+def rows_bounds(rows):
+    return [unpack_row(row) if isinstance(row, int) else list(row) for row in rows]
+
+
+# CODED FRAME
+
+def check_lanes(lanes):
+    if lanes not in (4, 8):
+        raise ValueError("LANES must be 4 or 8")
+
+
+def round_count(lanes):
+    check_lanes(lanes)
+    return 64 // (2 * lanes)
+
+
+def round_segments(lanes, r):
+    """(A, B) segment indices of every lane in round r."""
+    base = 2 * lanes * r
+    return [(base + 2 * i, base + 2 * i + 1) for i in range(lanes)]
+
+
+def round_words(lanes):
+    return 2 * N_SEG * 3 * lanes // 32
+
+
+def frame_words(lanes):
+    return HEADER_WORDS + round_count(lanes) * round_words(lanes)
+
+
+def frame_header(check, table_set, tag):
+    return [(check & 0xFF) | ((table_set & 7) << 8) | ((tag & 0xFFFF) << 16), 0, 0]
+
+
+def pack_symbols(seg_symbols, lanes):
+    """Round words of a page from the symbols of its 64 segments."""
+    words = []
+    acc = 0
+    count = 0
+    for r in range(round_count(lanes)):
+        pairs = round_segments(lanes, r)
+        for t in range(2 * N_SEG):
+            for i in range(lanes):
+                acc |= seg_symbols[pairs[i][t & 1]][t >> 1] << count
+                count += 3
+            while count >= 32:
+                words.append(acc & 0xFFFFFFFF)
+                acc >>= 32
+                count -= 32
+    assert count == 0
+    return words
+
+
+def unpack_symbols(words, lanes):
+    seg_symbols = [[0] * N_SEG for _ in range(64)]
+    pos = 0
+    acc = 0
+    count = 0
+    for r in range(round_count(lanes)):
+        pairs = round_segments(lanes, r)
+        for t in range(2 * N_SEG):
+            for i in range(lanes):
+                while count < 3:
+                    acc |= words[pos] << count
+                    pos += 1
+                    count += 32
+                seg_symbols[pairs[i][t & 1]][t >> 1] = acc & 7
+                acc >>= 3
+                count -= 3
+    return seg_symbols
+
+
+def encode_page(segments, rows, table_set, tag, lanes=8):
+    """Frame words of one page and the overrun flag of each segment."""
+    bounds = rows_bounds(rows)
+    seg_symbols = []
+    overruns = []
+    for words in segments:
+        symbols, overrun = encode_segment(words, bounds)
+        seg_symbols.append(symbols)
+        overruns.append(overrun)
+    head = frame_header(checksum(rows_words(rows)), table_set, tag)
+    return head + pack_symbols(seg_symbols, lanes), overruns
+
+
+def parse_frame(words, lanes=8):
+    if len(words) != frame_words(lanes):
+        raise ValueError("frame of %d words" % len(words))
+    head = words[0]
+    fields = {"checksum": head & 0xFF, "set": (head >> 8) & 7, "tag": (head >> 16) & 0xFFFF}
+    return fields, unpack_symbols(words[HEADER_WORDS:], lanes)
+
+
+def decode_frame(words, rows, lanes=8):
+    """Per segment (data words, underrun, tail), and the checksum mismatch."""
+    fields, seg_symbols = parse_frame(words, lanes)
+    bounds = rows_bounds(rows)
+    mismatch = fields["checksum"] != checksum(rows_words(rows))
+    return [decode_segment(symbols, bounds) for symbols in seg_symbols], mismatch
+
+
+# PARTITION
+
+class Codec:
+    """Packet-level behaviour of one esc_codec instance."""
+
+    def __init__(self, lanes=8, store=None):
+        check_lanes(lanes)
+        self.lanes = lanes
+        self.store = list(store) if store is not None else [0] * (SETS * ROWS)
+        self.reset()
+
+    def reset(self):
+        self.flags = 0
+        self.page = None
+        self.dropping = True
+
+    def set_rows(self, table_set):
+        return self.store[ROWS * table_set:ROWS * (table_set + 1)]
+
+    def ingress(self, packet):
+        """Outputs of one input packet: ('tx', port, frame) and ('egr', packet)."""
+        head = parse_header(packet[0])
+        kind = head["type"]
+        if kind not in (SEG_WRITE, ROW_WRITE, ROW_READ, FLAG_READ):
+            return []
+        if len(packet) != 1 + DATA_BEATS[kind]:
+            raise ValueError("packet of %d beats for type %d" % (len(packet), kind))
+        if kind == ROW_WRITE:
+            self.store[ROWS * head["set"] + head["row"]] = packet[1]
+            return []
+        if kind == ROW_READ:
+            answer = set_field(packet[0], "type", ROW_DATA)
+            return [("egr", [answer, self.store[ROWS * head["set"] + head["row"]]])]
+        if kind == FLAG_READ:
+            answer = set_field(packet[0], "type", FLAG_DATA)
+            flags = self.flags
+            self.flags = 0
+            return [("egr", [answer, flags])]
+        return self._segment(head, packet[1:])
+
+    def _segment(self, head, words):
+        if head["index"] == 0:
+            self.dropping = False
+            self.page = {"port": head["channel"] & 3, "set": head["set"], "tag": head["tag"],
+                         "rows": self.set_rows(head["set"]), "segments": []}
+        if self.dropping or self.page is None:
+            return []
+        if head["index"] != len(self.page["segments"]):
+            raise ValueError("segment %d out of order" % head["index"])
+        self.page["segments"].append(list(words))
+        if len(self.page["segments"]) < 64:
+            return []
+        page = self.page
+        self.page = None
+        frame, overruns = encode_page(page["segments"], page["rows"], page["set"], page["tag"], self.lanes)
+        if any(overruns):
+            self.flags |= ENC_OVERRUN
+        return [("tx", page["port"], frame)]
+
+    def chan_rx(self, port, frame):
+        """SEG_READ packets of one received frame."""
+        fields, _ = parse_frame(frame, self.lanes)
+        results, mismatch = decode_frame(frame, self.set_rows(fields["set"]), self.lanes)
+        if mismatch:
+            self.flags |= DEC_CHECKSUM
+        packets = []
+        for index, (words, underrun, tail) in enumerate(results):
+            if underrun:
+                self.flags |= DEC_UNDERRUN
+            if tail:
+                self.flags |= DEC_TAIL
+            error = int(mismatch or underrun or tail)
+            head = make_header(SEG_READ, channel=port, set=fields["set"], index=index,
+                               tag=fields["tag"], error=error)
+            packets.append([head] + words)
+        return packets
+
+
+# SPINE
+
+def steer(header):
+    """Instances that an input packet goes to."""
+    head = parse_header(header)
+    if head["type"] == SEG_WRITE:
+        return [head["channel"] >> 2]
+    if head["broadcast"]:
+        return [0, 1, 2, 3]
+    return [head["instance"]]
+
+
+def host_in_beats(packet, high_header=0):
+    """128-bit host beats of an instance packet."""
+    beats = [packet[0] | (high_header << 64)]
+    data = list(packet[1:])
+    if len(data) % 2:
+        data.append(0)
+    for k in range(0, len(data), 2):
+        beats.append(data[k] | (data[k + 1] << 64))
+    return beats
+
+
+def instance_packet(beats, data_words):
+    """Instance packet of 128-bit host beats, given its data word count."""
+    words = [beats[0] & (2**64 - 1)]
+    for beat in beats[1:]:
+        words.append(beat & (2**64 - 1))
+        words.append(beat >> 64)
+    return words[:1 + data_words]
+
+
+def host_out_beats(packet, instance):
+    """128-bit host_out beats of an instance output packet."""
+    head = parse_header(packet[0])
+    word = packet[0]
+    if head["type"] == SEG_READ:
+        word = (word & ~(3 << 6)) | (instance << 6)
+    else:
+        word = set_field(word, "instance", instance)
+    return host_in_beats([word] + list(packet[1:]))

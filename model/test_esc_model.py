@@ -1,0 +1,391 @@
+import os
+import random
+
+import pytest
+
+import esc_model as m
+import gen_lane_vectors
+
+
+TABLES = m.default_tables()
+SEED = 20260
+
+
+def random_words(rng):
+    return [rng.getrandbits(64) for _ in range(m.SEG_WORDS)]
+
+
+def round_trip(words, rows):
+    symbols, overrun = m.encode_segment(words, rows)
+    assert len(symbols) == m.N_SEG
+    assert all(0 <= s < 8 for s in symbols)
+    assert not overrun
+    decoded, underrun, tail = m.decode_segment(symbols, rows)
+    assert not underrun
+    assert not tail
+    assert decoded == words
+
+
+def bits_to_segment(bits):
+    bits = list(bits) + [0] * (m.SEG_BITS - len(bits))
+    return m.bits_to_words(bits[:m.SEG_BITS])
+
+
+# TABLES
+
+def test_default_tables_legal():
+    assert len(TABLES) == m.SETS
+    for rows in TABLES:
+        assert len(rows) == m.ROWS
+        for q, row in enumerate(rows):
+            assert m.row_legal(row, q)
+
+
+def test_extreme_rows_legal_and_tight():
+    for q in range(m.ROWS):
+        high = m.largest_row(q)
+        low = m.smallest_row(q)
+        assert m.row_legal(high, q)
+        assert m.row_legal(low, q)
+        assert all(a <= b for a, b in zip(low, high))
+        r_min, _ = m.row_range(q)
+        assert high[6] == r_min - 1
+        lower = list(low)
+        lower[6] -= 1
+        assert not m.row_legal(lower, q)
+
+
+def test_wide_first_row_breaks_rule():
+    for q in range(m.ROWS):
+        row = m.wide_first_row(q)
+        assert m.row_ordered(row, q)
+        assert not m.row_legal(row, q)
+        r_min, r_max = m.row_range(q)
+        assert abs(row[0] - 0.30 * (r_min + r_max) / 2) <= 0.5
+
+
+def test_row_packing():
+    rng = random.Random(SEED)
+    for _ in range(100):
+        bounds = [rng.randrange(512) for _ in range(7)]
+        word = m.pack_row(bounds)
+        assert word < 2**63
+        assert m.unpack_row(word) == bounds
+        assert m.unpack_row(word | 2**63) == bounds
+
+
+def test_checksum_counts_bit_63():
+    words = m.rows_words(TABLES[2])
+    base = m.checksum(words)
+    flipped = list(words)
+    flipped[5] ^= 2**63
+    assert m.checksum(flipped) == (base + 128) % 256
+    assert base == sum(sum((w >> (8 * i)) & 0xFF for i in range(8)) for w in words) % 256
+
+
+# LANE LOOP
+
+def test_random_segments():
+    rng = random.Random(SEED)
+    for k in range(400):
+        round_trip(random_words(rng), TABLES[k % m.SETS])
+
+
+def test_all_zero_and_all_one():
+    for rows in TABLES:
+        round_trip([0] * m.SEG_WORDS, rows)
+        round_trip([2**64 - 1] * m.SEG_WORDS, rows)
+
+
+def test_nine_ones_first():
+    rng = random.Random(SEED + 1)
+    for k in range(64):
+        words = random_words(rng)
+        words[0] |= 0x1FF << 55
+        round_trip(words, TABLES[k % m.SETS])
+
+
+def test_last_bits_one_then_zeros():
+    rng = random.Random(SEED + 2)
+    for zeros in list(range(0, 20)) + [63, 64, 65, 200]:
+        for rows in (TABLES[0], TABLES[7]):
+            bits = m.words_to_bits(random_words(rng))
+            bits[m.SEG_BITS - 1 - zeros] = 1
+            for p in range(m.SEG_BITS - zeros, m.SEG_BITS):
+                bits[p] = 0
+            round_trip(m.bits_to_words(bits), rows)
+
+
+def test_truncating_decoder_fails_without_round_up():
+    rng = random.Random(SEED + 3)
+    wrong = 0
+    for _ in range(50):
+        words = random_words(rng)
+        symbols, _ = m.encode_segment(words, TABLES[3])
+        r = 256
+        low = 0
+        absorbed = 8
+        for s in symbols:
+            if absorbed >= m.CUTOFF:
+                break
+            full = [0] + list(TABLES[3][(r >> 4) & 15]) + [r]
+            width = full[s + 1] - full[s]
+            z = 9 - width.bit_length()
+            low = (low + full[s]) << z
+            r = width << z
+            absorbed += z
+        truncated = (low >> (absorbed - m.SEG_BITS)) & (2**m.SEG_BITS - 1)
+        wrong += m.int_to_words(truncated) != words
+    assert wrong > 40
+
+
+def test_long_carries():
+    rng = random.Random(SEED + 4)
+    ones = 2**64 - 1
+    for run in (1, 2, 5, 16, 30):
+        for start in (0, 1, 31 - run):
+            words = random_words(rng)
+            words[start] &= ~1
+            for k in range(start + 1, min(start + 1 + run, m.SEG_WORDS)):
+                words[k] = ones
+            round_trip(words, TABLES[start % m.SETS])
+    words = [ones >> 1] + [ones] * (m.SEG_WORDS - 1)
+    round_trip(words, TABLES[0])
+
+
+def test_extreme_tables_round_trip():
+    rng = random.Random(SEED + 5)
+    for make in (m.largest_row, m.smallest_row):
+        rows = [make(q) for q in range(m.ROWS)]
+        for _ in range(40):
+            round_trip(random_words(rng), rows)
+        round_trip([0] * m.SEG_WORDS, rows)
+        round_trip([2**64 - 1] * m.SEG_WORDS, rows)
+
+
+def test_cut_off_reached_before_symbol_832():
+    rng = random.Random(SEED + 6)
+    for rows in TABLES:
+        for _ in range(20):
+            symbols, overrun = m.encode_segment(random_words(rng), rows)
+            assert not overrun
+            assert symbols[-1] == 0
+
+
+def test_wide_first_row_all_zero_overruns():
+    rows = [m.wide_first_row(q) for q in range(m.ROWS)]
+    symbols, overrun = m.encode_segment([0] * m.SEG_WORDS, rows)
+    assert overrun
+    assert set(symbols) == {0}
+    words, underrun, tail = m.decode_segment(symbols, rows)
+    assert underrun
+    assert not tail
+    assert words == [0] * m.SEG_WORDS
+
+
+def test_underrun_data_filled_with_zeros():
+    rows = [m.wide_first_row(q) for q in range(m.ROWS)]
+    symbols = [1 if n % 10 == 0 else 0 for n in range(m.N_SEG)]
+    words, underrun, tail = m.decode_segment(symbols, rows)
+    assert underrun
+    assert not tail
+    assert any(words)
+    assert words[-1] == 0
+
+
+def test_tail_symbol():
+    rng = random.Random(SEED + 7)
+    words = random_words(rng)
+    symbols, _ = m.encode_segment(words, TABLES[4])
+    last = max(n for n, s in enumerate(symbols) if s != 0)
+    for position in (last + 5, m.N_SEG - 1):
+        bad = list(symbols)
+        bad[position] = 3
+        decoded, underrun, tail = m.decode_segment(bad, TABLES[4])
+        assert tail
+        assert not underrun
+        assert decoded == words
+
+
+# PACKETS
+
+def test_header_fields():
+    word = m.make_header(m.SEG_WRITE, channel=13, set=5, index=63, tag=0xBEEF, error=1,
+                         instance=2, broadcast=1)
+    head = m.parse_header(word)
+    assert head["type"] == m.SEG_WRITE
+    assert head["channel"] == 13
+    assert head["set"] == 5
+    assert head["index"] == 63
+    assert head["row"] == 15
+    assert head["tag"] == 0xBEEF
+    assert head["error"] == 1
+    assert head["instance"] == 2
+    assert head["broadcast"] == 1
+    assert head["reserved"] == 0
+    assert word >> 43 == 0
+    assert (word >> 18) & 0x3F == 0
+    assert m.parse_header(word | 2**63 | 2**20)["reserved"] == 2**63 | 2**20
+
+
+def test_config_packets():
+    codec = m.Codec()
+    word = m.pack_row(TABLES[1][9]) | 2**63
+    assert codec.ingress(m.row_write_packet(3, 9, word, tag=7)) == []
+    out = codec.ingress(m.row_read_packet(3, 9, tag=0x1234))
+    head = m.parse_header(out[0][1][0])
+    assert out[0][0] == "egr"
+    assert head["type"] == m.ROW_DATA
+    assert head["tag"] == 0x1234
+    assert head["set"] == 3
+    assert head["row"] == 9
+    assert out[0][1][1] == word
+    out = codec.ingress(m.flag_read_packet(tag=5))
+    assert m.parse_header(out[0][1][0])["type"] == m.FLAG_DATA
+    assert out[0][1][1] == 0
+    assert codec.ingress([m.make_header(0x5)]) == []
+    assert codec.ingress([m.make_header(0x9)] + [0] * 32) == []
+
+
+# PAGES
+
+def load(codec, table_set, rows):
+    for packet in m.set_row_packets(table_set, rows):
+        codec.ingress(packet)
+
+
+def random_page(rng):
+    return [random_words(rng) for _ in range(64)]
+
+
+@pytest.mark.parametrize("lanes", [4, 8])
+def test_page_round_trip(lanes):
+    rng = random.Random(SEED + lanes)
+    codec = m.Codec(lanes)
+    load(codec, 6, TABLES[6])
+    page = random_page(rng)
+    page[1] = [0] * m.SEG_WORDS
+    page[2] = [2**64 - 1] * m.SEG_WORDS
+    out = []
+    for packet in m.page_packets(2, 6, 0xCAFE, page):
+        out += codec.ingress(packet)
+    assert len(out) == 1
+    kind, port, frame = out[0]
+    assert kind == "tx"
+    assert port == 2
+    assert len(frame) == m.frame_words(lanes) == 4995
+    assert frame[0] == m.checksum(m.rows_words(TABLES[6])) | (6 << 8) | (0xCAFE << 16)
+    assert frame[1] == 0
+    assert frame[2] == 0
+    read = list(frame)
+    read[0] = (read[0] & 0xFFFF) | (0x77AA << 16)
+    packets = codec.chan_rx(1, read)
+    assert len(packets) == 64
+    for index, packet in enumerate(packets):
+        head = m.parse_header(packet[0])
+        assert head["type"] == m.SEG_READ
+        assert head["channel"] == 1
+        assert head["set"] == 6
+        assert head["index"] == index
+        assert head["tag"] == 0x77AA
+        assert head["error"] == 0
+        assert packet[1:] == page[index]
+    assert codec.ingress(m.flag_read_packet())[0][1][1] == 0
+
+
+@pytest.mark.parametrize("lanes", [4, 8])
+def test_frame_layout(lanes):
+    seg_symbols = [[(7 * seg + 3 * n + n // 5) % 8 for n in range(m.N_SEG)] for seg in range(64)]
+    words = m.pack_symbols(seg_symbols, lanes)
+    assert len(words) == m.round_count(lanes) * m.round_words(lanes)
+    assert m.round_words(lanes) == 156 * lanes
+    stream = 0
+    for k, word in enumerate(words):
+        stream |= word << (32 * k)
+    for r in range(m.round_count(lanes)):
+        for t in (0, 1, 2, 3, 1000, 1662, 1663):
+            for i in range(lanes):
+                seg = 2 * lanes * r + 2 * i + (t % 2)
+                at = 3 * ((r * 2 * m.N_SEG + t) * lanes + i)
+                assert (stream >> at) & 7 == seg_symbols[seg][t // 2]
+    assert m.unpack_symbols(words, lanes) == seg_symbols
+
+
+def test_table_rewritten_between_encode_and_decode():
+    rng = random.Random(SEED + 9)
+    codec = m.Codec()
+    load(codec, 2, TABLES[2])
+    page = random_page(rng)
+    out = []
+    for packet in m.page_packets(0, 2, 1, page):
+        out += codec.ingress(packet)
+    frame = out[0][2]
+    codec.ingress(m.row_write_packet(2, 5, m.pack_row(TABLES[2][5]) | 2**63))
+    packets = codec.chan_rx(0, frame)
+    assert all(m.parse_header(p[0])["error"] == 1 for p in packets)
+    assert [p[1:] for p in packets] == page
+    assert codec.ingress(m.flag_read_packet())[0][1][1] == m.DEC_CHECKSUM
+    assert codec.ingress(m.flag_read_packet())[0][1][1] == 0
+
+
+def test_wide_first_table_flags():
+    rows = [m.wide_first_row(q) for q in range(m.ROWS)]
+    codec = m.Codec()
+    load(codec, 7, rows)
+    page = [[0] * m.SEG_WORDS for _ in range(64)]
+    out = []
+    for packet in m.page_packets(3, 7, 9, page):
+        out += codec.ingress(packet)
+    assert codec.ingress(m.flag_read_packet())[0][1][1] == m.ENC_OVERRUN
+    packets = codec.chan_rx(3, out[0][2])
+    assert all(m.parse_header(p[0])["error"] == 1 for p in packets)
+    assert all(p[1:] == [0] * m.SEG_WORDS for p in packets)
+    assert codec.ingress(m.flag_read_packet())[0][1][1] == m.DEC_UNDERRUN
+
+
+def test_reset_drops_cut_page():
+    rng = random.Random(SEED + 10)
+    codec = m.Codec()
+    load(codec, 0, TABLES[0])
+    first = random_page(rng)
+    second = random_page(rng)
+    for packet in m.page_packets(0, 0, 1, first)[:10]:
+        codec.ingress(packet)
+    codec.reset()
+    out = []
+    for packet in m.page_packets(0, 0, 1, first)[10:] + m.page_packets(1, 0, 2, second):
+        out += codec.ingress(packet)
+    assert len(out) == 1
+    assert out[0][1] == 1
+    decoded = codec.chan_rx(1, out[0][2])
+    assert [p[1:] for p in decoded] == second
+
+
+# SPINE
+
+def test_spine_beats():
+    rng = random.Random(SEED + 11)
+    packet = m.seg_write_packet(9, 1, 0, 3, random_words(rng))
+    assert m.steer(packet[0]) == [2]
+    beats = m.host_in_beats(packet, high_header=rng.getrandbits(64))
+    assert len(beats) == 17
+    assert m.instance_packet(beats, 32) == packet
+    write = m.row_write_packet(1, 2, 0x1234, instance=3)
+    assert m.steer(write[0]) == [3]
+    assert len(m.host_in_beats(write)) == 2
+    assert m.steer(m.row_write_packet(1, 2, 0, instance=1, broadcast=1)[0]) == [0, 1, 2, 3]
+    answer = [m.make_header(m.ROW_DATA, set=1, index=2), 0x55]
+    beats = m.host_out_beats(answer, 2)
+    assert len(beats) == 2
+    assert m.parse_header(beats[0])["instance"] == 2
+    assert beats[1] == 0x55
+    segment = [m.make_header(m.SEG_READ, channel=1)] + [1] * 32
+    assert m.parse_header(m.host_out_beats(segment, 3)[0])["channel"] == 13
+
+
+# BENCH VECTORS
+
+def test_committed_vectors_are_current():
+    path = os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "lane_vectors.hex")
+    with open(path) as committed:
+        assert committed.read() == gen_lane_vectors.vector_text()

@@ -1,0 +1,30 @@
+include = "signoff/esc_codec.limits.toml"
+design = "designs/esc_codec.json"
+patience = 3
+
+[files]
+synth = "build/esc_codec/synth/esc_codec.v"
+def = "build/esc_codec/final/esc_codec.def"
+gds = "build/esc_codec/final/esc_codec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/esc_codec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esc_codec_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement"
