@@ -6,6 +6,7 @@ module spine_egress_lane #(
   input  logic                         clk,
   input  logic                         lane_rst_n,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         egr_valid,
   output logic                         egr_ready,
   input  logic [63:0]                  egr_data,
@@ -53,6 +54,7 @@ module spine_egress_lane #(
   ) u_station (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_valid),
     .in_ready(egr_ready),
     .in_data({egr_first, egr_last, egr_data}),
@@ -112,12 +114,31 @@ module spine_egress_lane #(
   end
 
   // PACKET FIFO
-  always_ff @(posedge clk) begin
-    if (write) begin
-      storage_data[write_pointer] <= write_data;
-      storage_first[write_pointer] <= beat_first;
-      storage_last[write_pointer] <= write_last;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_write;
+    logic         entry_clk;
+    logic [127:0] entry_data;
+    logic         entry_first;
+    logic         entry_last;
+
+    assign entry_write = write & (write_pointer == POINTER_BITS'(i));
+
+    esc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= write_data;
+      entry_first <= beat_first;
+      entry_last <= write_last;
     end
+
+    assign storage_data[i] = entry_data;
+    assign storage_first[i] = entry_first;
+    assign storage_last[i] = entry_last;
   end
 
   assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(read);

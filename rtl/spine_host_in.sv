@@ -3,6 +3,7 @@ module spine_host_in (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
   input  logic         host_in_valid,
   output logic         host_in_ready,
   input  logic [127:0] host_in_data,
@@ -59,6 +60,7 @@ module spine_host_in (
   ) u_input (
     .clk(clk),
     .rst_n(port_rst_n),
+    .scan_en(scan_en),
     .in_valid(host_in_valid),
     .in_ready(host_in_ready),
     .in_data({host_in_first, host_in_last, header_target, host_in_data}),

@@ -5,6 +5,7 @@ module spine_host_out #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_rst_n,
+  input  logic                  scan_en,
   input  logic [127:0]          head_data [4],
   input  logic [3:0]            head_first,
   input  logic [3:0]            head_last,
@@ -100,6 +101,7 @@ module spine_host_out #(
   ) u_output (
     .clk(clk),
     .rst_n(port_rst_n),
+    .scan_en(scan_en),
     .in_valid(send),
     .in_ready(merge_ready),
     .in_data(merge_data),

@@ -4,6 +4,7 @@ module spine_ingress_lane #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         write,
   input  logic [127:0] beat_data,
   input  logic         beat_first,
@@ -48,12 +49,31 @@ module spine_ingress_lane #(
   // PACKET FIFO
   // The entry at the write pointer is always free when a beat arrives, so it
   // is written even when the beat bypasses the FIFO into the gearbox.
-  always_ff @(posedge clk) begin
-    if (write) begin
-      storage_data[write_pointer] <= beat_data;
-      storage_first[write_pointer] <= beat_first;
-      storage_last[write_pointer] <= beat_last;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_write;
+    logic         entry_clk;
+    logic [127:0] entry_data;
+    logic         entry_first;
+    logic         entry_last;
+
+    assign entry_write = write & (write_pointer == POINTER_BITS'(i));
+
+    esc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= beat_data;
+      entry_first <= beat_first;
+      entry_last <= beat_last;
     end
+
+    assign storage_data[i] = entry_data;
+    assign storage_first[i] = entry_first;
+    assign storage_last[i] = entry_last;
   end
 
   assign stored = count != '0;

@@ -4,6 +4,7 @@ module spine_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -12,11 +13,14 @@ module spine_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int SPARE_GROUPS = (WIDTH + 129) / 130;
+
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             in_fire;
   logic             out_free;
   logic             spare_valid_next;
+  logic             spare_load;
 
   assign in_fire = in_valid & in_ready;
   assign out_free = ~out_valid | out_ready;
@@ -43,10 +47,29 @@ module spine_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && in_fire) begin
-      spare_data <= in_data;
+  // The spare entry loads only while the output stalls. Its clock is gated in
+  // groups of at most 130 bits.
+  assign spare_load = ~out_free & in_fire;
+
+  for (genvar g = 0; g < SPARE_GROUPS; g++) begin : g_spare
+    localparam int LOW = g * WIDTH / SPARE_GROUPS;
+    localparam int HIGH = (g + 1) * WIDTH / SPARE_GROUPS - 1;
+
+    logic            group_clk;
+    logic [HIGH:LOW] group_data;
+
+    esc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(spare_load),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_data <= in_data[HIGH:LOW];
     end
+
+    assign spare_data[HIGH:LOW] = group_data;
   end
 
   // OUTPUT ENTRY
