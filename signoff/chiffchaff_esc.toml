@@ -3,7 +3,7 @@ design = "designs/chiffchaff_esc.json"
 patience = 4
 
 [files]
-synth = "build/chiffchaff_esc/synth/chiffchaff_esc.v"
+synth = "build/chiffchaff_esc/synth.v"
 def = "build/chiffchaff_esc/final/chiffchaff_esc.def"
 gds = "build/chiffchaff_esc/final/chiffchaff_esc.gds"
 
@@ -34,3 +34,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -3,7 +3,7 @@ design = "designs/esc_codec.json"
 patience = 3
 
 [files]
-synth = "build/esc_codec/synth/esc_codec.v"
+synth = "build/esc_codec/synth.v"
 def = "build/esc_codec/final/esc_codec.def"
 gds = "build/esc_codec/final/esc_codec.gds"
 
@@ -28,3 +28,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.573]
+output_ns = [-0.030, 0.585]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "chan_*"
+modes = ["func"]
+input_ns = [0.0, 0.642]
+output_ns = [-0.030, 0.655]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [-0.030, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+THREADS ?= 4
+BUILD := build
+LEVELS := esc_codec chiffchaff_esc
+STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global_place 7_detail_place
+FLOORPLAN_STAGE := 5_scan
+PLACED_STAGE := 7_detail_place
+
+# SOURCES
+RTL_esc_codec = $(sort $(wildcard rtl/esc_*.sv))
+RTL_chiffchaff_esc = rtl/chiffchaff_esc.sv $(sort $(wildcard rtl/spine_*.sv)) $(RTL_esc_codec)
+BLACKBOX_chiffchaff_esc = blackbox=esc_codec lib=$(BUILD)/esc_codec/views/esc_codec_slow.lib
+SYNTH_EXTRA_chiffchaff_esc = $(BUILD)/esc_codec/views/esc_codec_slow.lib
+
+FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/scan.tcl flow/run_stage.tcl
+SDC = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a step's inputs, and is rewritten only when they change, so a
+# step runs again only when the content of its inputs differs, whatever the file dates say.
+# A dry run (make -n) writes no stamps, so it lists every step.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+.PHONY: all synth floorplan place images views check-floorplan clean FORCE
+all: place images
+
+# SYNTHESIS
+define synth_rules
+$(BUILD)/$(1)/synth.inputs: FORCE $$(RTL_$(1)) $$(SYNTH_EXTRA_$(1))
+	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_EXTRA_$(1)) tools/synth.tcl flow/platform.tcl constraints/$(1)_func.sdc)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	@mkdir -p $(BUILD)/$(1)/logs
+	printf '%s\n' $$(abspath $$(RTL_$(1))) > $(BUILD)/$(1)/synth.f
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth.f,constraints/$(1)_func.sdc,$(BUILD)/$(1),$$(BLACKBOX_$(1))) \
+		> $(BUILD)/$(1)/logs/synth.log 2>&1
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/$(1)/logs/synth.log
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+synth: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before, and writes its own .odb and .def.
+VIEWS := $(BUILD)/esc_codec/views
+VIEW_FILES := $(VIEWS)/esc_codec.lef $(VIEWS)/esc_codec_slow.lib $(VIEWS)/esc_codec_typical.lib $(VIEWS)/esc_codec_fast.lib \
+	$(VIEWS)/esc_codec_shift_slow.lib $(VIEWS)/esc_codec_shift_fast.lib
+EXTRA_esc_codec :=
+EXTRA_chiffchaff_esc := $(VIEW_FILES)
+
+step_name = $(shell echo $(1) | sed 's/^[0-9]*_//')
+stage_number = $(firstword $(subst _, ,$(1)))
+settings_upto = $(foreach stage,$(wordlist 1,$(call stage_number,$(2)),$(STAGES)),$(wildcard flow/$(1)/settings/$(stage).tcl))
+stage_script = $(firstword $(wildcard flow/$(1)/$(call step_name,$(2)).tcl) flow/stages/$(call step_name,$(2)).tcl)
+
+# $(call stage_rules,LEVEL,STAGE,PREVIOUS TARGET,PREVIOUS CONTENT,INPUT VARIABLE)
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: FORCE $(3) $$(EXTRA_$(1))
+	$$(call stamp,$(4) $$(EXTRA_$(1)) $(FLOW_COMMON) flow/$(1)/config.tcl $(call settings_upto,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call SDC,$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) STAGE=$(2) $(5) $$(call layout,flow/run_stage.tcl) > $(BUILD)/$(1)/logs/$(2).log 2>&1
+	@cat $(BUILD)/$(1)/reports/$(2).rpt
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
+endef
+
+STAGE_PAIRS := 2_macros:1_floorplan 3_pins:2_macros 4_power:3_pins 5_scan:4_power \
+	6_global_place:5_scan 7_detail_place:6_global_place
+pair_stage = $(word 1,$(subst :, ,$(1)))
+pair_previous = $(word 2,$(subst :, ,$(1)))
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),1_floorplan,$(BUILD)/$(level)/synth.v,$(BUILD)/$(level)/synth.v,NETLIST=$(BUILD)/$(level)/synth.v)))
+$(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rules,$(level),$(call pair_stage,$(pair)),$(BUILD)/$(level)/$(call pair_previous,$(pair)).odb,$(BUILD)/$(level)/$(call pair_previous,$(pair)).def,INPUT=$(BUILD)/$(level)/$(call pair_previous,$(pair)).odb))))
+
+define level_rules
+floorplan-$(1): $(BUILD)/$(1)/$(FLOORPLAN_STAGE).odb
+place-$(1): $(BUILD)/$(1)/$(PLACED_STAGE).odb
+image-$(1): $(BUILD)/$(1)/$(1).png
+floorplan: floorplan-$(1)
+place: place-$(1)
+images: image-$(1)
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(PLACED_STAGE).def flow/image.tcl flow/$(1)/config.tcl
+	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
+		> $(BUILD)/$(1)/logs/image.log 2>&1
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# The top places the partition from its LEF and from one timing view a corner, each written
+# in a session of its own from the placed partition.
+$(VIEW_FILES) &: $(BUILD)/esc_codec/$(PLACED_STAGE).odb flow/abstract.tcl flow/common.tcl flow/platform.tcl flow/esc_codec/config.tcl $(call SDC,esc_codec)
+	@mkdir -p $(VIEWS)
+	for view in func:SS func:TT func:FF shift:SS shift:FF; do \
+		LEVEL=esc_codec STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$< $(call layout,flow/abstract.tcl) \
+			> $(BUILD)/esc_codec/logs/views_$${view/:/_}.log 2>&1; \
+	done
+
+views: $(VIEW_FILES)
+
+# CHECKS
+# The floorplan check runs on both placed levels, and once on a partition whose banks all stand
+# R0, which it must refuse.
+check-floorplan: $(BUILD)/esc_codec/$(PLACED_STAGE).def $(BUILD)/chiffchaff_esc/$(PLACED_STAGE).def
+	python3 scripts/check_floorplan.py esc_codec
+	python3 scripts/check_floorplan.py chiffchaff_esc
+	sed '/fakeram_256x64 + FIXED/s/) FN ;/) N ;/' $(BUILD)/esc_codec/$(PLACED_STAGE).def > $(BUILD)/esc_codec/turned_banks.def
+	if python3 scripts/check_floorplan.py esc_codec --placed $(BUILD)/esc_codec/turned_banks.def \
+		> $(BUILD)/esc_codec/turned_banks.log; then \
+		echo "the floorplan check passed banks that face away from their pin channels"; exit 1; fi
+	grep "FAIL" $(BUILD)/esc_codec/turned_banks.log
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,119 @@
+==================
+Timing constraints
+==================
+
+Both levels run on one clock, ``clk``, in two modes. The constraints are
+written in ps and fF, the units of the ASAP7 libraries, and live in
+``constraints/LEVEL_MODE.sdc``:
+
+==========  ==========  ======================  ===========  ===========
+mode        period      ``scan_en``             setup slack  hold slack
+==========  ==========  ======================  ===========  ===========
+``func``    952 ps      0 by case analysis      at SS        at SS, FF
+``shift``   10,000 ps   1 by case analysis      at SS        at SS, FF
+==========  ==========  ======================  ===========  ===========
+
+Every mode carries 30 ps of setup and 8 ps of hold uncertainty, and 5%
+derates on cells and nets, early and late. The SRAMs have a single typical
+view for all corners, so their own delays get 10% instead. Port delays count
+from the mean clock arrival at the registers (``at_mean_arrival clk``), which
+is the clock edge itself before the tree is built.
+
+Drives and loads
+================
+
+Every input except the clock is driven by a ``BUFx4_ASAP7_75t_L``, which
+stands for a spine station, an edge-strip buffer or, at the top, the
+neighbouring block. The clock input has the same driver. Outputs see 4 fF in
+the partition (a buffer input and up to 15 um of wire) and 10 fF at the top
+(a pin of the neighbouring block and its wire).
+
+Top-level budgets
+=================
+
+The top's port budgets are the specification's and are not derived here.
+
+=========================================  ===========  ===========
+ports                                      ``func``     ``shift``
+=========================================  ===========  ===========
+``host_*``                                 475 ps       2,000 ps
+``chan_*``                                 400 ps       2,000 ps
+``rst_n``                                  475 ps       2,000 ps
+``scan_in``, ``scan_out``                  100 ps       2,000 ps
+=========================================  ===========  ===========
+
+The reset enters at the south edge beside the host ports, so it takes the
+host budget. Nothing samples the scan ports in the functional mode, where
+they get 100 ps outside. That keeps the last stretch of each chain, from the
+north-west partition's scan output to the south edge (470 ps at SS in the
+first placement), within one cycle. Minimum delays are 0 ps.
+
+Partition budgets
+=================
+
+A path across the partition edge has 952 - 30 = 922 ps between a register
+on one side and a register on the other. We estimate each side from the
+floorplan, give each side half of what is left over, and write the outside
+share, counted from the partition pin, as the port delay.
+
+Figures for the estimates, SS, with the 5% late derate:
+
+================================================================  ======
+item                                                              ps
+================================================================  ======
+clock to output of a port register (DFFHQNx2, 10 fF)              97
+repeater stage: 65 um of M4 or M5 and a BUFx4                     77
+port buffer in an edge strip (BUFx4, 10 fF)                       62
+three gates between a port and its register                       110
+setup of a scan flop                                              25
+write of a spine FIFO entry (select and enable)                   75
+clock skew between the port registers of the two levels           30
+================================================================  ======
+
+The partition is placed in four contexts: ``u_codec0`` (south-east, R0),
+``u_codec1`` (south-west, MY), ``u_codec2`` (north-east, R0) and ``u_codec3``
+(north-west, MY). The mirror keeps the spine-side pins against the spine and
+the channel pins against the die edge, and leaves their order along the
+edge as it is, so the mirrored and unmirrored instance of a pair see the same
+distances. The two pairs differ on the spine side only. The near (south) pair
+gets its stations within about 40 um. For the far (north) pair we allow a
+spine register up to 200 um away, near the host ports, since the spine's
+latency is fixed and the far pair's data may leave the shared south end
+late. The channel side is the same in all four contexts: 16 um of edge strip
+and the die edge.
+
+==========  =========  ======================================  ==========  =========  ==========
+ports       direction  outside, worst context                  outside ps  inside ps  budget ps
+==========  =========  ======================================  ==========  =========  ==========
+``ing_*``   in         register, 200 um (3 stages), skew       358         135        573
+``egr_*``   out        200 um (3 stages), FIFO write, setup,   361         112        585
+                       skew
+``chan_*``  out        strip buffer and wire, 400 ps of the    495         107        655
+                       top, skew
+``chan_*``  in         400 ps of the top, strip buffer and     497         135        642
+                       wire, skew
+==========  =========  ======================================  ==========  =========  ==========
+
+The budget is the outside estimate plus half of 922 ps less both estimates.
+For example, ``ing_*``: (922 - 358 - 135) / 2 = 215, and 358 + 215 = 573 ps.
+The inside estimates assume the interface specification's rule that every
+output comes from a register and every input reaches a register through a
+few gates, which leaves the partition 349 ps (``ing_*``), 337 ps (``egr_*``),
+267 ps (``chan_*`` out) and 280 ps (``chan_*`` in).
+
+``rst_n``, ``scan_in`` and ``scan_out`` sit with the spine-side ports and
+take the ``ing_*`` and ``egr_*`` budgets. ``egr_ready`` and the ``chan_tx``
+ready inputs take the input budget of their side, the ``ing_ready``,
+``ing_credit`` and ``chan_rx`` ready outputs the output budget of theirs.
+
+Minimum delays hold the other side's earliest change. An input may change
+right at the mean clock arrival (0 ps): a register at FF gives at least
+38 ps, less the 30 ps of skew. An output must hold for 30 ps after it (-30
+ps), the skew to the receiving register, whose own hold time is about 0 ps.
+
+In the shift mode only the chains move, and every port gets 2,000 ps, a fifth
+of the period and far more than any path of the floorplan needs.
+
+The budgets are estimates until the first routed assembly. They are then set
+once from flat timing with extracted parasitics across both levels, and
+frozen.

@@ -1,0 +1,13 @@
+# MODES AND CORNERS
+# Each mode is timed at SS for setup and at SS and FF for hold.
+set modes {func shift}
+set corners {SS FF}
+
+# VIEWS
+# The partitions come in as the abstract and one timing view a mode and corner, written from
+# the placed partition. Only the shift views carry the scan ports' checks.
+set views_dir $project_dir/build/esc_codec/views
+set block_lefs [list $views_dir/esc_codec.lef]
+set block_libs [dict create \
+    func [dict create SS $views_dir/esc_codec_slow.lib FF $views_dir/esc_codec_fast.lib] \
+    shift [dict create SS $views_dir/esc_codec_shift_slow.lib FF $views_dir/esc_codec_shift_fast.lib]]

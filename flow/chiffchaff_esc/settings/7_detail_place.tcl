@@ -1,0 +1,1 @@
+set max_displacement 20

@@ -1,0 +1,41 @@
+# SIDES
+# Spine ports on the west edge, in the middle band between the bank rows. Ingress faces the
+# encode banks to the north, egress the decode banks to the south.
+set core [core_box]
+set core_width [to_um [$core dx]]
+set core_height [to_um [$core dy]]
+set bank_height [to_um [[[ord::get_db] findMaster $bank_master] getHeight]]
+set band_low [expr {$bank_height + $macro_halo}]
+set band_high [expr {$core_height - $bank_height - $macro_halo}]
+set band_third [expr {($band_high - $band_low) / 3}]
+
+proc edge_range {edge low high} {
+    format "%s:%.3f-%.3f" $edge $low $high
+}
+
+set_io_pin_constraint -pin_names [get_ports {ing_*}] \
+    -region [edge_range left [expr {$band_high - $band_third}] $band_high]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in[*] scan_out[*]}] \
+    -region [edge_range left [expr {$band_low + $band_third}] [expr {$band_high - $band_third}]]
+set_io_pin_constraint -pin_names [get_ports {egr_*}] \
+    -region [edge_range left $band_low [expr {$band_low + $band_third}]]
+
+# Channel ports on the east edge, north to south chan_tx0, chan_rx0, chan_tx1 .. chan_rx3,
+# each port in its own eighth of the edge
+set slot [expr {$core_height / 8}]
+set index 0
+foreach channel {0 1 2 3} {
+    foreach direction {tx rx} {
+        set high [expr {$core_height - $index * $slot}]
+        set_io_pin_constraint -pin_names [get_ports chan_${direction}${channel}_*] \
+            -region [edge_range right [expr {$high - $slot}] $high]
+        incr index
+    }
+}
+
+# The bank rows close the west edge beside them, and no pin goes north or south.
+place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keepout \
+    -exclude [edge_range left 0 $band_low] -exclude [edge_range left $band_high $core_height] \
+    -exclude top:* -exclude bottom:*
+
+report_summary

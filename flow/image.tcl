@@ -1,0 +1,14 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+source $flow_dir/platform.tcl
+source $flow_dir/$::env(LEVEL)/config.tcl
+
+read_lef $tech_lef
+foreach file [concat [cell_lefs $design_vts] [cell_lefs $named_vts] $sram_lefs $block_lefs] { read_lef $file }
+read_def $::env(DEF)
+
+# Cells, macros and pins, without the supply wires that would hide the cells. Cells under
+# a pixel are not drawn, so the scale stays fine enough for a row.
+save_image -resolution 0.12 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE)
