@@ -1,6 +1,7 @@
-// Output port register group: every port output comes from a flop.
+// Output port register group with a spare entry, so that no path runs from the port's ready into the core.
 module esc_output_port #(
-  parameter int WIDTH = 34
+  parameter int WIDTH = 34,
+  parameter int CONTROL_BITS = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,13 +14,20 @@ module esc_output_port #(
   output logic [WIDTH-1:0] port_data
 );
 
-  logic gated_clk;
-  logic clock_enable;
+  logic             gated_clk;
+  logic             clock_enable;
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             load_fire;
+  logic             port_free;
 
-  assign load_ready = ~port_valid | port_ready;
+  // HANDSHAKE
+  assign load_ready = ~spare_valid;
+  assign load_fire = load_valid & load_ready;
+  assign port_free = ~port_valid | port_ready;
 
   // CLOCK GATE
-  assign clock_enable = ~rst_n | (load_ready & (load_valid | port_valid));
+  assign clock_enable = ~rst_n | load_valid | port_valid | spare_valid;
 
   esc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -28,19 +36,47 @@ module esc_output_port #(
     .gated_clk   (gated_clk)
   );
 
-  // REGISTERS
+  // VALID BITS
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
-    else if (load_ready) begin
-      port_valid <= load_valid;
+    else if (port_free) begin
+      port_valid <= spare_valid | load_fire;
+      spare_valid <= 1'b0;
+    end
+    else if (load_fire) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  // DATA
+  // The first and last bits are reset, so that they are never unknown while valid is low.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      port_data[WIDTH-1 -: CONTROL_BITS] <= '0;
+    end
+    else if (port_free && spare_valid) begin
+      port_data[WIDTH-1 -: CONTROL_BITS] <= spare_data[WIDTH-1 -: CONTROL_BITS];
+    end
+    else if (port_free && load_fire) begin
+      port_data[WIDTH-1 -: CONTROL_BITS] <= load_data[WIDTH-1 -: CONTROL_BITS];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (load_ready && load_valid) begin
-      port_data <= load_data;
+    if (port_free && spare_valid) begin
+      port_data[WIDTH-CONTROL_BITS-1:0] <= spare_data[WIDTH-CONTROL_BITS-1:0];
+    end
+    else if (port_free && load_fire) begin
+      port_data[WIDTH-CONTROL_BITS-1:0] <= load_data[WIDTH-CONTROL_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!port_free && load_fire) begin
+      spare_data <= load_data;
     end
   end
 
