@@ -415,7 +415,7 @@ module esc_dec_lane (
     end
 
 `ifndef SYNTHESIS
-    drain_free: assert property (@(posedge clk) disable iff (!rst_n) settle |-> !drain_busy[g]);
+    drain_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) settle |-> !drain_busy[g]);
 `endif
   end
 

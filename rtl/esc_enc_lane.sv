@@ -400,7 +400,7 @@ module esc_enc_lane (
   end
 
   // CHECKS
-  step_when_ready: assert property (@(posedge clk) disable iff (!rst_n) step |-> ready);
-  fill_when_granted: assert property (@(posedge clk) disable iff (!rst_n) fill_valid == arriving_valid);
+  step_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step |-> ready);
+  fill_when_granted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid == arriving_valid);
 
 endmodule

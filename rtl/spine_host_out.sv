@@ -97,7 +97,8 @@ module spine_host_out #(
 
   // OUTPUT STATION
   spine_skid #(
-    .WIDTH(130)
+    .WIDTH(130),
+    .CONTROL_BITS(2)
   ) u_output (
     .clk(clk),
     .rst_n(port_rst_n),

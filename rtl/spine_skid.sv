@@ -1,6 +1,7 @@
 // Two-entry pipeline station with a registered ready towards its sender.
 module spine_skid #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int CONTROL_BITS = 0  // top bits that are reset, for first and last at a port
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -82,13 +83,31 @@ module spine_skid #(
     end
   end
 
+  localparam int DATA_BITS = WIDTH - CONTROL_BITS;
+
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (spare_valid) begin
-        out_data <= spare_data;
+        out_data[DATA_BITS-1:0] <= spare_data[DATA_BITS-1:0];
       end
       else if (in_fire) begin
-        out_data <= in_data;
+        out_data[DATA_BITS-1:0] <= in_data[DATA_BITS-1:0];
+      end
+    end
+  end
+
+  if (CONTROL_BITS > 0) begin : g_control
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data[WIDTH-1:DATA_BITS] <= '0;
+      end
+      else if (out_free) begin
+        if (spare_valid) begin
+          out_data[WIDTH-1:DATA_BITS] <= spare_data[WIDTH-1:DATA_BITS];
+        end
+        else if (in_fire) begin
+          out_data[WIDTH-1:DATA_BITS] <= in_data[WIDTH-1:DATA_BITS];
+        end
       end
     end
   end
