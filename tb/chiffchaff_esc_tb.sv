@@ -10,6 +10,7 @@ module chiffchaff_esc_tb;
   localparam int CLOSE_EDGES = 1;               // reset edges before the host ports are closed
   localparam int CHANNEL_CLOSE_EDGES = 4;       // the partitions take the reset through the spine's three-stage pipeline
   localparam int READY_CYCLES = 12;
+  localparam int RESPONSE_WAIT = 3;             // the spine egress FIFO holds one more segment packet
 
   `include "esc_bench_body.svh"
 

@@ -71,6 +71,17 @@ bit read_exact [NINST];
 longint read_writes [NINST];
 int read_segments_after [NINST];
 int reads_checked = 0;
+int wait_most = 0;
+
+// FLAG POLLING
+bit flag_poll [NINST];
+int poll_hits [NINST][4];
+
+// CHAN_RX ROUND ROBIN
+longint rx_offered_at [NPORT];                   // cycle that word 0 of the current frame moved, -1 if none
+bit rx_taken [NPORT];
+int rr_last_port [NINST];                        // -1 when no order is known
+longint rr_last_end [NINST];
 
 // ENCODE CHECK
 tb_fifo #(tb_page) tx_expect [NPORT];
@@ -346,8 +357,11 @@ function automatic void reset_bookkeeping();
     tx_stalled[p] = 0;
     rx_started[p].clear();
     rx_frame_cut[p] = rx_frame[p] != null && rx_pos[p] > 0;
+    rx_offered_at[p] = -1;
+    rx_taken[p] = 0;
   end
   for (int i = 0; i < NINST; i++) begin
+    rr_last_port[i] = -1;
     out_read[i] = null;
     out_count[i] = 0;
     read_open[i] = 0;
@@ -455,11 +469,41 @@ function automatic void rx_frame_start(int p);
     flag_event_start(inst, read.flags);
 endfunction
 
+// The port buffer holds two words, so word 2 moves only once the decoder has taken the frame. A port
+// whose word 0 moved before the last frame ended was offering when the next frame was chosen.
+function automatic void rx_round_robin(int p);
+  int inst;
+  int last;
+  int r;
+  inst = p / 4;
+  last = rr_last_port[inst];
+  rx_taken[p] = 1;
+  if (last >= 0)
+    for (int k = 1; k < 4; k++) begin
+      r = 4 * inst + (last % 4 + k) % 4;
+      if (r == p)
+        break;
+      if (rx_offered_at[r] >= 0 && !rx_taken[r] && rx_offered_at[r] < rr_last_end[inst])
+        fail($sformatf("chan_rx: frame of port %0d taken after port %0d, while port %0d offered since cycle %0d",
+                       p % 4, last % 4, r % 4, rx_offered_at[r]));
+    end
+  rr_last_port[inst] = p;
+endfunction
+
 function automatic void rx_word_moved(int p);
   int inst;
   inst = p / 4;
-  if (rx_pos[p] == 0 && !rx_frame_cut[p])
+  if (rx_pos[p] == 0 && !rx_frame_cut[p]) begin
     rx_frame_start(p);
+    rx_offered_at[p] = cycle;
+    rx_taken[p] = 0;
+  end
+  if (rx_pos[p] == 2 && !rx_frame_cut[p])
+    rx_round_robin(p);
+  if (rx_pos[p] == TB_FRAME_WORDS - 1 && !rx_frame_cut[p]) begin
+    rr_last_end[inst] = cycle;
+    rx_offered_at[p] = -1;
+  end
   if (rx_pos[p] >= 3 && !rx_frame_cut[p]) begin
     if (dec_words[inst] == 0)
       dec_first[inst] = cycle;
@@ -681,7 +725,10 @@ function automatic void check_response(int inst);
     returned = value[3:0];
     if (value[63:4] !== 0)
       fail($sformatf("instance %0d: flag word %016h has reserved bits set", inst, value));
-    if (read_exact[inst] && flags_inflight[inst] == 0) begin
+    if (flag_poll[inst]) begin
+      for (int b = 0; b < 4; b++)
+        poll_hits[inst][b] += int'(returned[b]);
+    end else if (read_exact[inst] && flags_inflight[inst] == 0) begin
       if (returned !== flags_expect[inst])
         fail($sformatf("instance %0d: flags %04b, expected %04b", inst, returned, flags_expect[inst]));
     end else if ((returned & ~(flags_expect[inst] | flags_maybe[inst])) != 0)
@@ -689,8 +736,10 @@ function automatic void check_response(int inst);
                      flags_expect[inst] | flags_maybe[inst]));
     flags_expect[inst] &= ~returned;
   end
-  if (NINST == 1 && read_segments_after[inst] > 2)
-    fail($sformatf("response waited for %0d segment packets", read_segments_after[inst]));
+  if (read_segments_after[inst] > wait_most)
+    wait_most = read_segments_after[inst];
+  if (read_segments_after[inst] > RESPONSE_WAIT)
+    fail($sformatf("instance %0d: response waited for %0d segment packets", inst, read_segments_after[inst]));
   confirmed_seq[inst] = read_writes[inst];
   read_open[inst] = 0;
   reads_checked++;
@@ -1001,6 +1050,34 @@ always @(posedge clk) begin
     finish_bench();
 end
 
+// READY AGAINST VALID
+// Every fourth cycle (eighth at the top) the valid inputs are inverted for an eighth of a period in the low phase. The ready
+// outputs must not follow, and the inputs are back before the next edge.
+bit ready_probe_on = 1;
+
+always @(negedge clk) begin
+  logic ready_before [NPORT + 1];
+  bit changed;
+  if (ready_probe_on && rst_n && cycle % (NINST > 1 ? 8 : 4) == 1) begin
+    #(period_ns / 8.0);
+    ready_before[NPORT] = host_ready;
+    for (int p = 0; p < NPORT; p++)
+      ready_before[p] = rx_ready[p];
+    host_valid = !host_valid;
+    for (int p = 0; p < NPORT; p++)
+      rx_valid[p] = !rx_valid[p];
+    #(period_ns / 8.0);
+    changed = ready_before[NPORT] !== host_ready;
+    for (int p = 0; p < NPORT; p++)
+      changed |= ready_before[p] !== rx_ready[p];
+    host_valid = !host_valid;
+    for (int p = 0; p < NPORT; p++)
+      rx_valid[p] = !rx_valid[p];
+    if (changed)
+      fail("a ready output followed its valid input within the cycle");
+  end
+end
+
 // STIMULUS HELPERS
 
 task automatic wait_cycles(int n);
@@ -1204,7 +1281,8 @@ task automatic finish_run();
   for (int i = 0; i < NINST; i++)
     $display("instance %0d: %0d pages encoded, %0d decoded, %0d packets out", i, enc_pages[i], dec_pages[i],
              packets_out[i]);
-  $display("test %s: %0d resets, %0d configuration reads checked", test, resets, reads_checked);
+  $display("test %s: %0d resets, %0d configuration reads checked, longest response wait %0d segment packets", test,
+           resets, reads_checked, wait_most);
   finish_bench();
 endtask
 
@@ -1255,6 +1333,8 @@ initial begin
     rx_hold_cycles[p] = 0;
     rx_hold_left[p] = 0;
     rx_frame_cut[p] = 0;
+    rx_offered_at[p] = -1;
+    rx_taken[p] = 0;
     tx_page[p] = null;
     rx_frame[p] = null;
     step_tx_ready[p] = 0;
@@ -1281,6 +1361,11 @@ initial begin
     read_exact[i] = 0;
     read_writes[i] = 0;
     read_segments_after[i] = 0;
+    flag_poll[i] = 0;
+    for (int b = 0; b < 4; b++)
+      poll_hits[i][b] = 0;
+    rr_last_port[i] = -1;
+    rr_last_end[i] = 0;
     credit[i] = TB_CREDITS;
     credit_void[i] = 1;
     out_count[i] = 0;
@@ -1303,6 +1388,7 @@ initial begin
   void'($value$plusargs("test=%s", test));
   void'($value$plusargs("seed=%d", seed));
   void'($value$plusargs("period_ns=%f", period_ns));
+  ready_probe_on = !$test$plusargs("no_ready_probe");
   void'($urandom(seed));
   $readmemh("tests/cases/lane_vectors.hex", vectors);
   check_vectors();
@@ -1611,8 +1697,32 @@ task automatic test_config();
   finish_run();
 endtask
 
+// Keeps one flag read outstanding, with a few idle cycles between reads
+bit poll_run [NINST];
+
+task automatic poll_flags(int inst);
+  tb_packet packet;
+  while (poll_run[inst]) begin
+    if (!read_open[inst] && (host_queue[inst].size() == 0 || host_queue[inst].front().kind() != TB_FLAG_READ)) begin
+      packet = make_packet(inst, tb_header(TB_FLAG_READ, 0, 0, 0, 16'($urandom), 2'(inst)));
+      host_queue[inst].push_front(packet);
+    end
+    wait_cycles(1 + $urandom % 2);
+  end
+  while (read_open[inst] || host_queue[inst].size() > 0)
+    @(posedge clk);
+  queue_flag_read(inst);
+  do
+    @(posedge clk);
+  while (read_open[inst] || host_queue[inst].size() > 0 || host_packet != null);
+  flag_poll[inst] = 0;
+endtask
+
 // Sticky flags, read and cleared in-band
 task automatic test_flags();
+  tb_page page;
+  int poll_pages = NINST > 1 ? 2 : 4;
+  int enc_base [NINST];
   tb_page zero_page [NINST];
   tb_page tail_page [NINST];
   tb_page mark_page [NINST];
@@ -1636,6 +1746,43 @@ task automatic test_flags();
   for (int i = 0; i < NINST; i++)
     queue_flag_read(i);
   wait_reads();
+  for (int i = 0; i < NINST; i++)
+    queue_flag_read(i);
+  wait_reads();
+
+  // Flag reads back to back while overrun pages encode: each round sets the flag once, far apart,
+  // so every set is returned by exactly one read, also when it meets a read in the same cycle
+  for (int i = 0; i < NINST; i++) begin
+    flag_poll[i] = 1;
+    poll_run[i] = 1;
+    enc_base[i] = enc_pages[i];
+    for (int b = 0; b < 4; b++)
+      poll_hits[i][b] = 0;
+    for (int k = 0; k < poll_pages; k++) begin
+      page = new_page(i, k, 7);
+      for (int seg = 0; seg < tb_segments; seg++)
+        page.data[seg] = '0;
+      queue_page(page);
+    end
+    fork
+      automatic int inst = i;
+      poll_flags(inst);
+    join_none
+  end
+  for (int i = 0; i < NINST; i++)
+    wait_encoded(i, enc_base[i] + poll_pages);
+  wait_cycles(100);
+  for (int i = 0; i < NINST; i++)
+    poll_run[i] = 0;
+  for (int i = 0; i < NINST; i++)
+    while (flag_poll[i])
+      @(posedge clk);
+  for (int i = 0; i < NINST; i++) begin
+    if (poll_hits[i][0] != poll_pages * TB_ROUNDS || poll_hits[i][1] != 0 || poll_hits[i][2] != 0 || poll_hits[i][3] != 0)
+      fail($sformatf("instance %0d: %0d, %0d, %0d and %0d reads returned the four flags over %0d overrun rounds", i,
+                     poll_hits[i][0], poll_hits[i][1], poll_hits[i][2], poll_hits[i][3], poll_pages * TB_ROUNDS));
+    flags_expect[i] = 0;
+  end
   for (int i = 0; i < NINST; i++)
     queue_flag_read(i);
   wait_reads();

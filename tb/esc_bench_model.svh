@@ -208,6 +208,10 @@ class tb_fifo #(type T = int);
     items.push_back(item);
   endfunction
 
+  function void push_front(T item);
+    items.push_front(item);
+  endfunction
+
   function T pop();
     return items.pop_front();
   endfunction

@@ -10,6 +10,7 @@ module esc_codec_tb;
   localparam int CLOSE_EDGES = 1;               // reset edges before the host ports are closed
   localparam int CHANNEL_CLOSE_EDGES = 1;       // ports close at the first edge
   localparam int READY_CYCLES = 4;
+  localparam int RESPONSE_WAIT = 2;             // segment packets that leave between a read and its response
 
   `include "esc_bench_body.svh"
 
