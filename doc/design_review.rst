@@ -32,9 +32,9 @@ Architecture
      - Segment packets, steered and merged one segment at a time, with credits
        per instance. The merge starts a packet only when it can finish it
        without a bubble. ``host_in`` is then 65% loaded.
-     - ``chiffchaff_esc_tb +test=workload`` (rates of all four instances),
-       ``chiffchaff_esc_tb +test=steering`` (one ``chan_rx`` held in mid-frame,
-       one ``chan_tx`` not ready)
+     - ``chiffchaff_esc_tb +test=workload`` (rates of all four instances with
+       one ``chan_rx`` held in mid-frame and one ``chan_tx`` not ready),
+       ``chiffchaff_esc_tb +test=steering``
    * - 2
      - At the cut-off the decoder truncated its low value. Whenever the
        encoder's final offset was not zero, the last data bits came out one
@@ -58,8 +58,9 @@ Architecture
        register in cycle 4 and the gearbox sent the high half in cycle 5, over
        the 4-cycle latency.
      - high
-     - The latency counts each 64-bit half. The low half arrives in 3 cycles
-       and the high half in 4, the same for all four instances.
+     - The latency counts each 64-bit half, at most 4 cycles, the same for all
+       four instances. The empty FIFO is bypassed, so the high half leaves the
+       gearbox one cycle after the low half.
      - ``tests/spine_latency_tb.sv``
    * - 5
      - With 180 + 30 + 180 um on a 400 um die the edge strips were 5 um wide.
@@ -88,7 +89,7 @@ Architecture
        flags a mismatch. Firmware must not rewrite a set that live pages use.
        A generation count was not taken, because it would not survive a power
        cycle while the NAND keeps the page.
-     - ``esc_codec_tb +test=checksum``
+     - ``esc_codec_tb +test=flags``
    * - 8
      - A reset came in mid-packet while the host buffer held the next beat
        valid. After reset that data beat was taken as a header, and as a
@@ -97,7 +98,8 @@ Architecture
      - medium
      - Every stream carries ``_first``. After reset an input drops beats until
        ``_first``, and a packet cut by reset is lost.
-     - ``esc_codec_tb +test=reset``, ``chiffchaff_esc_tb +test=reset``
+     - ``+test=reset_segment``, ``+test=reset_config`` and
+       ``+test=reset_frame`` of both benches
    * - 9
      - At LANES = 5, 6 or 7 the 64 segments leave a partial last round. The
        lane rate falls to 0.914, 0.889 and 0.914, and the frame length
@@ -122,7 +124,7 @@ Architecture
      - Every decoder segment ends at symbol 832. It flushes, fills its slot
        to 32 words and sets the underrun flag, and egress always sends 32
        words a segment.
-     - ``esc_codec_tb +test=badtable``
+     - ``esc_codec_tb +test=flags``
    * - 12
      - The table bank at the end of the north bank row made the row 113.6 um
        long. The encoder lanes east of it came to 80 to 97% while the middle
@@ -169,7 +171,7 @@ Plan
      - medium
      - After reset ingress drops SEG_WRITE packets until one with index 0,
        and returns a credit for each.
-     - ``esc_codec_tb +test=reset``
+     - ``esc_codec_tb +test=reset_segment``
    * - 16
      - A reset cleared ingress's credits while the running host kept its
        count, so the two disagreed from then on.
@@ -177,11 +179,11 @@ Plan
      - ``ing_credit_init`` and ``host_in_credit_init`` are high during reset
        and until the instance is ready. When one falls the host sets its count
        for that instance to 4 x LANES.
-     - ``esc_codec_tb +test=reset``, ``chiffchaff_esc_tb +test=reset``
+     - ``+test=reset_segment`` and ``+test=reset_config`` of both benches
    * - 17
      - A frame with a checksum mismatch, or a segment that underran or had a
        nonzero tail, went to the host as ordinary data. Only a sticky flag
        recorded it.
      - medium
      - The SEG_READ header has an error bit, set for any of the three.
-     - ``esc_codec_tb +test=checksum``, ``esc_codec_tb +test=badtable``
+     - ``esc_codec_tb +test=flags``, ``chiffchaff_esc_tb +test=flags``

@@ -55,3 +55,23 @@ xcheck-netlist-$(1): $$(XCHECK_NETLIST_$(1)) $(CELL_MODELS)
 .PHONY: xcheck-$(1) xcheck-netlist-$(1)
 endef
 $(foreach level,esc_codec chiffchaff_esc,$(eval $(call xcheck_rules,$(level))))
+
+# LANE UNIT TESTS
+# Each lane's unit test runs on vectors from the reference model, for three bench seeds.
+UNIT_OUT ?= $(BUILD)/unit
+
+define unit_rules
+unit-$(1):
+	@mkdir -p $(UNIT_OUT)/$(1)
+	python3 tests/unit/$(1)_vectors.py --out $(UNIT_OUT)/$(1) > $(UNIT_OUT)/$(1)/vectors.log
+	for seed in 1 2 3; do \
+		poppy sim rtl/esc_$(1).sv tests/unit/$(1)_tb.sv --top $(1)_tb --seed $$$$seed --threads 4 \
+			+seed=$$$$seed +vectors=$(UNIT_OUT)/$(1) > $(UNIT_OUT)/$(1)/seed$$$$seed.log 2>&1 || exit 1; \
+		grep -E "passed, 0 failed" $(UNIT_OUT)/$(1)/seed$$$$seed.log || exit 1; \
+	done
+
+.PHONY: unit-$(1)
+unit: unit-$(1)
+endef
+$(foreach lane,enc_lane dec_lane,$(eval $(call unit_rules,$(lane))))
+.PHONY: unit
