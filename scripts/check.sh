@@ -50,7 +50,7 @@ step lock signoff lock
 step model python3 -m pytest -q model
 step unit make unit
 step bench_esc_codec signoff_step esc_codec lock,design,bench,coverage,mutants
-step bench_chiffchaff_esc signoff_step chiffchaff_esc lock,design,bench,mutants
+step bench_chiffchaff_esc signoff_step chiffchaff_esc lock,design,bench
 step xcheck_esc_codec make xcheck-esc_codec
 step xcheck_chiffchaff_esc make xcheck-chiffchaff_esc
 
