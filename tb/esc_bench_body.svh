@@ -155,6 +155,12 @@ int trigger_port = -1;
 bit trigger_fired = 0;
 bit closed_reported = 0;
 bit rx_frame_cut [NPORT];
+bit feeding = 0;
+int feeders = 0;
+tb_page feed_page [NINST];
+bit feed_cut [NINST];
+bit drop_cut_pages = 0;                          // segments left of a page that a reset cut are not sent
+bit stop_at_reset = 0;                           // the next reset also stops the traffic
 
 // PROGRESS
 longint last_progress = 0;
@@ -347,6 +353,30 @@ endfunction
 
 // RESET BOOKKEEPING
 
+// Queued segments of pages whose segment 0 went before the reset, and the rest of such a page in the feed.
+// A reset that stops the traffic also drops the pages that have yet to start.
+function automatic void drop_cut_segments(bit stopping);
+  tb_packet packet;
+  tb_packet kept [$];
+  tb_page opened;
+  for (int i = 0; i < NINST; i++) begin
+    kept.delete();
+    opened = null;
+    packet = host_packet;
+    if (packet != null && packet.inst == i && packet.kind() == TB_SEG_WRITE && packet.index == 0 && !packet.cut)
+      opened = packet.page;
+    for (int k = 0; k < host_queue[i].size(); k++) begin
+      packet = host_queue[i].items[k];
+      if (packet.kind() == TB_SEG_WRITE && packet.index == 0 && !stopping)
+        opened = packet.page;
+      if (packet.kind() != TB_SEG_WRITE || packet.index == 0 || packet.page == opened)
+        kept.push_back(packet);
+    end
+    host_queue[i].items = kept;
+    feed_cut[i] = feed_page[i] != null && feed_page[i] != opened;
+  end
+endfunction
+
 // Everything in flight is lost, and the table store keeps what it holds
 function automatic void reset_bookkeeping();
   logic [63:0] head;
@@ -380,6 +410,12 @@ function automatic void reset_bookkeeping();
   flag_due_value.delete();
   out_in_packet = 0;
   out_stalled = 0;
+  if (drop_cut_pages)
+    drop_cut_segments(stop_at_reset);
+  if (stop_at_reset) begin
+    feeding = 0;
+    stop_at_reset = 0;
+  end
 
   // A ROW_WRITE cut after its row word may or may not have reached the store
   if (host_packet != null && host_beat > 0)
@@ -834,6 +870,13 @@ function automatic void fire_reset();
   $display("reset at cycle %0d", cycle);
 endfunction
 
+// A channel trigger with no port set fires on any port of its instance, or of any instance
+function automatic bit trigger_on_port(int p);
+  if (trigger_port >= 0)
+    return p == trigger_port;
+  return trigger_inst < 0 || p / 4 == trigger_inst;
+endfunction
+
 function automatic bit any_ready_or_valid();
   if (host_ready || out_valid)
     return 1;
@@ -977,13 +1020,13 @@ function automatic void bench_step();
     end
     for (int p = 0; p < NPORT; p++) begin
       if (tx_valid[p] && tx_ready[p]) begin
-        if (trigger_where == 2 && trigger_port == p && (tx_first[p] ? 0 : tx_pos[p]) == trigger_beat)
+        if (trigger_where == 2 && trigger_on_port(p) && (tx_first[p] ? 0 : tx_pos[p]) == trigger_beat)
           fire_reset();
         tx_word(p, tx_data[p], tx_first[p], tx_last[p]);
         moved = 1;
       end
       if (rx_valid[p] && rx_ready[p]) begin
-        if (trigger_where == 3 && trigger_port == p && rx_pos[p] == trigger_beat)
+        if (trigger_where == 3 && trigger_on_port(p) && rx_pos[p] == trigger_beat)
           fire_reset();
         rx_word_moved(p);
         moved = 1;
@@ -1341,6 +1384,8 @@ initial begin
   end
   for (int i = 0; i < NINST; i++) begin
     host_queue[i] = new();
+    feed_page[i] = null;
+    feed_cut[i] = 0;
     for (int a = 0; a < tb_rows; a++) begin
       store[i][a] = 0;
       store_before[i][a] = 0;
@@ -1397,7 +1442,6 @@ end
 
 // TRAFFIC
 
-bit feeding = 0;
 int config_every = 0;
 bit config_writes = 1;
 
@@ -1422,32 +1466,52 @@ task automatic feed(int inst, int count, int first_port = 0);
   tb_page page;
   int k;
   k = 0;
+  feeders++;
   while (k < count || (count < 0 && feeding)) begin
     page = new_page(inst, (first_port + k) % 4, k % 7);
+    feed_page[inst] = page;
+    feed_cut[inst] = 0;
     for (int seg = 0; seg < tb_segments; seg++) begin
       while (host_queue[inst].size() >= 4)
         @(posedge clk);
+      if (feed_cut[inst])
+        break;
       host_queue[inst].push(page_packet(page, seg, 1));
       if (config_every > 0 && ($urandom % config_every) == 0)
         queue_config(inst);
     end
     k++;
   end
+  feeders--;
 endtask
 
+// At the top the rest of a frame cut by reset does not count, so new frames follow a reset at once
 function automatic int frames_waiting(int inst);
   int count;
   count = 0;
   for (int p = 4 * inst; p < 4 * inst + 4; p++)
-    count += rx_queue[p].size() + (rx_frame[p] != null ? 1 : 0);
+    count += rx_queue[p].size() + (rx_frame[p] != null && !(NINST > 1 && rx_frame_cut[p]) ? 1 : 0);
   return count;
+endfunction
+
+// A chan_rx port of the instance with nothing to send, else any
+function automatic int free_port(int inst);
+  int start;
+  int p;
+  start = $urandom % 4;
+  for (int k = 0; k < 4; k++) begin
+    p = 4 * inst + (start + k) % 4;
+    if (rx_frame[p] == null && rx_queue[p].size() == 0)
+      return p % 4;
+  end
+  return start;
 endfunction
 
 // Keeps the decoder of an instance busy with pages written earlier
 task automatic keep_decoding(int inst);
   while (feeding) begin
     if (frames_waiting(inst) < 2 && rst_n)
-      queue_read(stored_read(inst, $urandom % 4, $urandom % 7));
+      queue_read(stored_read(inst, NINST > 1 ? free_port(inst) : $urandom % 4, $urandom % 7));
     wait_cycles(64);
   end
 endtask
@@ -1463,8 +1527,22 @@ task automatic start_traffic();
   end
 endtask
 
-task automatic stop_traffic();
+// The top reads back no more pages of the traffic. Where the last reset also stopped the traffic, one new page
+// each way in every instance shows that the design recovered.
+task automatic stop_traffic(bit recover = 0);
   feeding = 0;
+  if (NINST > 1) begin
+    loopback = 0;
+    for (int p = 0; p < NPORT; p++)
+      rx_queue[p].clear();
+    while (feeders > 0)
+      @(posedge clk);
+    if (recover)
+      for (int i = 0; i < NINST; i++) begin
+        queue_page(new_page(i, i, 6 - i));
+        queue_read(stored_read(i, free_port(i), i));
+      end
+  end
   wait_cycles(70);
 endtask
 
@@ -1494,8 +1572,10 @@ task automatic pulse_reset(int length);
     @(posedge clk);
 endtask
 
-task automatic reset_at(int where, int inst, int kind, int index, int beat, int port = -1);
+// The last reset of a run at the top also stops the traffic, and stop_traffic(1) checks the recovery
+task automatic reset_at(int where, int inst, int kind, int index, int beat, int port = -1, bit last = 0);
   longint armed;
+  stop_at_reset = last && NINST > 1;
   reset_length = RESET_CYCLES + ($urandom % 3);
   trigger_inst = inst;
   trigger_type = kind;
@@ -1514,7 +1594,8 @@ task automatic reset_at(int where, int inst, int kind, int index, int beat, int 
   @(posedge clk);
   while (!rst_n)
     @(posedge clk);
-  wait_recovered();
+  if (!last || NINST == 1)
+    wait_recovered();
 endtask
 
 // Rates over every instance but the one whose channel was stalled on purpose
@@ -1553,6 +1634,7 @@ endtask
 task automatic test_workload();
   int enc_skip;
   int dec_skip;
+  int pages = NINST > 1 ? 2 : 4;
   enc_skip = -1;
   dec_skip = -1;
   load_tables();
@@ -1574,12 +1656,12 @@ task automatic test_workload();
     queue_read(stored_read(i, 3, 6));
     fork
       automatic int inst = i;
-      feed(inst, 4);
+      feed(inst, pages);
     join_none
   end
   for (int i = 0; i < NINST; i++) begin
-    wait_encoded(i, 4);
-    wait_decoded(i, 6);
+    wait_encoded(i, pages);
+    wait_decoded(i, pages + 2);
   end
   config_every = 0;
   report_rates(enc_skip, dec_skip);
@@ -1588,6 +1670,7 @@ endtask
 
 // Slow and stalled ports on every stream
 task automatic test_backpressure();
+  int pages = NINST > 1 ? 2 : 3;
   load_tables();
   host_gap_pct = 25;
   out_ready_pct = 55;
@@ -1608,12 +1691,12 @@ task automatic test_backpressure();
     queue_read(stored_read(i, 3, 4));
     fork
       automatic int inst = i;
-      feed(inst, 3);
+      feed(inst, pages);
     join_none
   end
   for (int i = 0; i < NINST; i++) begin
-    wait_encoded(i, 3);
-    wait_decoded(i, 5);
+    wait_encoded(i, pages);
+    wait_decoded(i, pages + 2);
   end
   config_every = 0;
   finish_run();
@@ -1718,10 +1801,15 @@ task automatic poll_flags(int inst);
   flag_poll[inst] = 0;
 endtask
 
+// At the top the even instances take one half of a flag check and the odd ones the other, side by side
+function automatic bit flags_half(int inst, int half);
+  return NINST == 1 || inst % 2 == half;
+endfunction
+
 // Sticky flags, read and cleared in-band
 task automatic test_flags();
   tb_page page;
-  int poll_pages = NINST > 1 ? 2 : 4;
+  int poll_pages = NINST > 1 ? 1 : 4;
   int enc_base [NINST];
   tb_page zero_page [NINST];
   tb_page tail_page [NINST];
@@ -1738,9 +1826,11 @@ task automatic test_flags();
     zero_page[i] = new_page(i, 3, 7);
     for (int seg = 0; seg < tb_segments; seg++)
       zero_page[i].data[seg] = '0;
-    queue_page(zero_page[i]);
+    if (flags_half(i, 0))
+      queue_page(zero_page[i]);
     tail_page[i] = new_page(i, 1, 4);
-    queue_page(tail_page[i]);
+    if (flags_half(i, 1))
+      queue_page(tail_page[i]);
   end
   wait_idle();
   for (int i = 0; i < NINST; i++)
@@ -1789,16 +1879,21 @@ task automatic test_flags();
 
   // Nonzero symbols after the cut-off mark only their own segments
   for (int i = 0; i < NINST; i++) begin
+    if (!flags_half(i, 1))
+      continue;
     read = new(tail_page[i], i, 1, read_tag_next++);
     read.add_tail(5, 2, 3'd3);
     read.add_tail(40, 0, 3'd7);
     read.add_tail(63, 1, 3'd1);
     queue_read(read);
   end
-  wait_idle();
+  if (NINST == 1)
+    wait_idle();
 
   // The overrun page decodes short
   for (int i = 0; i < NINST; i++) begin
+    if (!flags_half(i, 0))
+      continue;
     read = new(zero_page[i], i, 3, read_tag_next++);
     queue_read(read);
   end
@@ -1810,26 +1905,33 @@ task automatic test_flags();
   // A set rewritten between encode and decode, first in bit 63 alone, then in a boundary
   for (int i = 0; i < NINST; i++) begin
     mark_page[i] = new_page(i, 2, 2);
-    queue_page(mark_page[i]);
+    if (flags_half(i, 0))
+      queue_page(mark_page[i]);
     change_page[i] = new_page(i, 0, 2);
-    queue_page(change_page[i]);
+    if (flags_half(i, 1))
+      queue_page(change_page[i]);
   end
   wait_idle();
   for (int i = 0; i < NINST; i++) begin
-    load_set(i, 2, 12);
-    read = new(mark_page[i], i, 2, read_tag_next++);
+    if (flags_half(i, 0)) begin
+      load_set(i, 2, 12);
+      read = new(mark_page[i], i, 2, read_tag_next++);
+    end else begin
+      load_set(i, 2, 11);
+      read = new(change_page[i], i, 0, read_tag_next++);
+    end
     queue_read(read);
   end
   wait_idle();
   for (int i = 0; i < NINST; i++)
     queue_flag_read(i);
   wait_reads();
-  for (int i = 0; i < NINST; i++) begin
-    load_set(i, 2, 11);
-    read = new(change_page[i], i, 0, read_tag_next++);
+  if (NINST == 1) begin
+    load_set(0, 2, 11);
+    read = new(change_page[0], 0, 0, read_tag_next++);
     queue_read(read);
+    wait_idle();
   end
-  wait_idle();
   for (int i = 0; i < NINST; i++) begin
     queue_flag_read(i);
     load_set(i, 2, 2);
@@ -1880,8 +1982,11 @@ task automatic test_patterns();
     load_set(i, 5, 8);
     load_set(i, 6, 9);
   end
+  // At the top each instance takes two of the five sets
   for (int k = 0; k < 5; k++)
     for (int i = 0; i < NINST; i++) begin
+      if (NINST > 1 && k != i && k != i + 1)
+        continue;
       page = new_page(i, (k + i) % 4, sets[k]);
       fill_patterns(page, 13 * k + i);
       queue_page(page, k != 2);
@@ -1911,19 +2016,24 @@ function automatic int busy_port(bit transmit, int inst, int position);
 endfunction
 
 // Resets in mid-traffic, placed by the beat that moved last
-// The top runs the first four segment cases and the first and last output beats, to stay within its time.
+// The top cuts each beat class of an input segment once, two of them in any segment, and the first and last
+// output beats, to stay within its time.
 task automatic test_reset_segment();
   int indices [7] = '{0, 21, 35, 63, 0, 50, 9};
+  int top_indices [4] = '{0, -1, -1, 63};
   int beats [7] = '{0, 1, 16, 32, 1, 0, 32};
   int out_beats [4] = '{0, 32, 1, 16};
   load_tables();
   start_traffic();
-  wait_cycles(3000);
-  for (int k = 0; k < (NINST > 1 ? 4 : 7); k++)
-    reset_at(1, k % NINST, TB_SEG_WRITE, indices[k], host_beat_of(beats[k]));
+  wait_cycles(NINST > 1 ? 1500 : 3000);
+  for (int k = 0; k < (NINST > 1 ? 4 : 7); k++) begin
+    drop_cut_pages = NINST > 1 && k >= 2;
+    reset_at(1, k % NINST, TB_SEG_WRITE, NINST > 1 ? top_indices[k] : indices[k], host_beat_of(beats[k]));
+  end
+  drop_cut_pages = NINST > 1;
   for (int k = 0; k < (NINST > 1 ? 2 : 4); k++)
-    reset_at(4, (k + 1) % NINST, TB_SEG_READ, -1, host_beat_of(out_beats[k]));
-  stop_traffic();
+    reset_at(4, (k + 1) % NINST, TB_SEG_READ, -1, host_beat_of(out_beats[k]), -1, NINST > 1 && k == 1);
+  stop_traffic(1);
   finish_run();
 endtask
 
@@ -1952,14 +2062,15 @@ task automatic wait_reset_done();
     @(posedge clk);
 endtask
 
+// The top checks the state that a reset keeps and clears in its own run, reset_state
 task automatic test_reset_config();
   tb_table_t rows;
-  tb_page page;
   int row;
   int inst;
   load_tables();
+  drop_cut_pages = NINST > 1;
   start_traffic();
-  wait_cycles(2000);
+  wait_cycles(NINST > 1 ? 1500 : 2000);
   rows = library_table(8);
 
   // A configuration packet cut at each of its beats
@@ -1977,11 +2088,29 @@ task automatic test_reset_config();
   wait_reset_done();
   wait_recovered();
   arm_reset(1, 0, TB_FLAG_READ, 0);
+  stop_at_reset = NINST > 1;
   queue_flag_read(0);
   wait_reset_done();
-  wait_recovered();
-  stop_traffic();
-  wait_idle();
+  if (NINST > 1) begin
+    stop_traffic(1);
+    finish_run();
+  end else begin
+    wait_recovered();
+    stop_traffic();
+    wait_idle();
+    check_reset_state();
+  end
+endtask
+
+task automatic test_reset_state();
+  load_tables();
+  check_reset_state();
+endtask
+
+task automatic check_reset_state();
+  tb_table_t rows;
+  tb_page page;
+  rows = library_table(8);
 
   // A flag set before reset reads as clear after it
   for (int i = 0; i < NINST; i++) begin
@@ -2022,17 +2151,30 @@ task automatic test_reset_frame();
   int words [4] = '{0, TB_FRAME_WORDS - 1, 1, TB_FRAME_WORDS / 2};
   load_tables();
   start_traffic();
-  wait_cycles(3000);
+  wait_cycles(NINST > 1 ? 1500 : 3000);
+  drop_cut_pages = NINST > 1;
   for (int k = 0; k < 4; k++)
-    reset_at(3, 0, 0, -1, words[k], busy_port(0, k % NINST, words[k]));
+    if (NINST > 1) begin
+      if (words[k] < 2) begin
+        queue_read(stored_read(k % NINST, free_port(k % NINST), k));
+        reset_at(3, k % NINST, 0, -1, words[k]);
+      end else
+        reset_at(3, -1, 0, -1, words[k]);
+    end else
+      reset_at(3, 0, 0, -1, words[k], busy_port(0, k % NINST, words[k]));
   for (int k = 0; k < (NINST > 1 ? 2 : 4); k++)
-    reset_at(2, 0, 0, -1, words[k], busy_port(1, (k + 1) % NINST, words[k]));
+    if (NINST > 1)
+      reset_at(2, (k + 1) % NINST, 0, -1, words[k]);
+    else
+      reset_at(2, 0, 0, -1, words[k], busy_port(1, (k + 1) % NINST, words[k]));
   for (int k = 0; k < (NINST > 1 ? 1 : 3); k++) begin
-    wait_cycles(500 + $urandom % 4000);
+    wait_cycles(500 + $urandom % (NINST > 1 ? 1500 : 4000));
+    stop_at_reset = NINST > 1;
     pulse_reset(RESET_CYCLES);
-    wait_recovered();
+    if (NINST == 1)
+      wait_recovered();
   end
-  stop_traffic();
+  stop_traffic(1);
   finish_run();
 endtask
 
@@ -2046,6 +2188,7 @@ task automatic run_test();
     "patterns": test_patterns();
     "reset_segment": test_reset_segment();
     "reset_config": test_reset_config();
+    "reset_state": test_reset_state();
     "reset_frame": test_reset_frame();
     default: run_level_test();
   endcase
