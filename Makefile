@@ -9,9 +9,11 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 THREADS ?= 4
 BUILD := build
 LEVELS := esc_codec chiffchaff_esc
-STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global_place 7_detail_place
+STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global_place 7_detail_place \
+	8_cts 9_repair_setup 10_repair_hold 11_global_route 12_detail_route 13_fill 14_final
 FLOORPLAN_STAGE := 5_scan
 PLACED_STAGE := 7_detail_place
+FINAL_STAGE := 14_final
 
 # SOURCES
 RTL_esc_codec = $(sort $(wildcard rtl/esc_*.sv))
@@ -62,6 +64,15 @@ VIEW_FILES := $(VIEWS)/esc_codec.lef $(VIEWS)/esc_codec_slow.lib $(VIEWS)/esc_co
 EXTRA_esc_codec :=
 EXTRA_chiffchaff_esc := $(VIEW_FILES)
 
+# KIT FILES FOR THE STREAM
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_chiffchaff_esc := $(VIEWS)/esc_codec.lef
+GDS_BLOCK_FILES_chiffchaff_esc := $(BUILD)/esc_codec/final/esc_codec.gds
+GDS_BLOCKS_chiffchaff_esc := esc_codec=$(abspath $(BUILD)/esc_codec/final/esc_codec.gds)
+
 step_name = $(shell echo $(1) | sed 's/^[0-9]*_//')
 stage_number = $(firstword $(subst _, ,$(1)))
 settings_upto = $(foreach stage,$(wordlist 1,$(call stage_number,$(2)),$(STAGES)),$(wildcard flow/$(1)/settings/$(stage).tcl))
@@ -81,7 +92,9 @@ $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
 endef
 
 STAGE_PAIRS := 2_macros:1_floorplan 3_pins:2_macros 4_power:3_pins 5_scan:4_power \
-	6_global_place:5_scan 7_detail_place:6_global_place
+	6_global_place:5_scan 7_detail_place:6_global_place 8_cts:7_detail_place 9_repair_setup:8_cts \
+	10_repair_hold:9_repair_setup 11_global_route:10_repair_hold 12_detail_route:11_global_route \
+	13_fill:12_detail_route 14_final:13_fill
 pair_stage = $(word 1,$(subst :, ,$(1)))
 pair_previous = $(word 2,$(subst :, ,$(1)))
 
@@ -92,6 +105,9 @@ define level_rules
 floorplan-$(1): $(BUILD)/$(1)/$(FLOORPLAN_STAGE).odb
 place-$(1): $(BUILD)/$(1)/$(PLACED_STAGE).odb
 image-$(1): $(BUILD)/$(1)/$(1).png
+route-$(1): $(BUILD)/$(1)/12_detail_route.odb
+final-$(1): $(BUILD)/$(1)/final/$(1).gds
+final-image-$(1): doc/images/$(1).png
 floorplan: floorplan-$(1)
 place: place-$(1)
 images: image-$(1)
@@ -101,14 +117,34 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(PLACED_STAGE).def flow/image.tcl flow/$(
 	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
 		> $(BUILD)/$(1)/logs/image.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+
+# Stream of the routed DEF with the kit's cells, the SRAMs as empty cells since the kit has no
+# layout of them, and at the top the partitions' own streams
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$(GDS_BLOCK_FILES_$(1))
+	klayout -zz -r flow/gds.py -rd in_def=$$< -rd top=$(1) -rd out=$$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$$(abspath $(KIT_LEFS) $$(LEFS_$(1)))" -rd gds="$(KIT_GDS)" -rd allow_empty='fakeram.*' \
+		-rd blocks="$$(GDS_BLOCKS_$(1))" > $(BUILD)/$(1)/logs/gds.log 2>&1
+
+# Picture of the routed layout for the documents, drawn at full scale and shrunk to 600 pixels
+doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/image.tcl flow/$(1)/config.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DEF=$$< IMAGE=$(BUILD)/$(1)/final/$(1).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
+		> $(BUILD)/$(1)/logs/final_image.log 2>&1
+	convert $(BUILD)/$(1)/final/$(1).png -resize 600x -colors 32 $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) route-$(1) final-$(1) final-image-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
 # The top places the partition from its LEF and from one timing view a corner, each written
-# in a session of its own from the placed partition.
-$(VIEW_FILES) &: $(BUILD)/esc_codec/$(PLACED_STAGE).odb flow/abstract.tcl flow/common.tcl flow/platform.tcl flow/esc_codec/config.tcl $(call SDC,esc_codec)
+# in a session of its own.
+# The views come from the routed partition; VIEWS_FROM=placed takes the placed database for an
+# early top.
+VIEWS_FROM ?= routed
+VIEW_SOURCE := $(if $(filter placed,$(VIEWS_FROM)),$(BUILD)/esc_codec/$(PLACED_STAGE).odb,$(BUILD)/esc_codec/final/esc_codec.odb)
+$(VIEW_FILES) &: $(VIEW_SOURCE) flow/abstract.tcl flow/common.tcl flow/platform.tcl flow/esc_codec/config.tcl $(call SDC,esc_codec)
 	@mkdir -p $(VIEWS)
 	for view in func:SS func:TT func:FF shift:SS shift:FF; do \
 		LEVEL=esc_codec STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$< $(call layout,flow/abstract.tcl) \

@@ -8,15 +8,33 @@ set name [expr {$mode eq "func" ? "${level}_$view" : "${level}_${mode}_$view"}]
 set out_dir $build_dir/views
 file mkdir $out_dir
 
+# VIEW CONSTRAINTS
+# The view is written without the inputs' driving cells, which the model would otherwise
+# count into every arc, and without the derates, which the top applies to the view again.
+set source [open $project_dir/constraints/${level}_$mode.sdc]
+set text [read $source]
+close $source
+set kept [lmap line [split $text \n] {
+    if {[regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} continue
+    set line
+}]
+set view_sdc $out_dir/${name}.sdc
+set channel [open $view_sdc w]
+puts $channel [join $kept \n]
+close $channel
+
 read_lef $tech_lef
 foreach file [concat [cell_lefs $design_vts] [cell_lefs $named_vts] $sram_lefs $block_lefs] { read_lef $file }
 foreach file [corner_files $mode $corner] { read_liberty $file }
 read_db $::env(INPUT)
-read_sdc $project_dir/constraints/${level}_$mode.sdc
+set clock_tree_built 1
+read_sdc $view_sdc
 source $rc_script
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules
 
 write_timing_model -library_name $name $out_dir/$name.lib
+report_clock_min_period
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }

@@ -50,6 +50,7 @@ proc read_modes {} {
         }
     }
     source $::rc_script
+    if {[info exists ::clock_wire_layer]} { set_wire_rc -clock -layer $::clock_wire_layer }
     set_dont_use $::flow_dont_use
 }
 

@@ -59,3 +59,83 @@ beside this table.
      - n/a
      - 25,341
      - output ports with a registered ready (``R03_port_ready.rst``)
+   * - R04
+     - esc_codec
+     - global route (failed)
+     - -36.6
+     - -678
+     - +3.3
+     - 151,030
+     - n/a
+     - 25,524
+     - first tree, SRAM clocks on the register tree (``R04_first_tree_and_routes.rst``)
+   * - R05
+     - esc_codec
+     - global route (failed)
+     - -18.0
+     - -62
+     - +8.0
+     - 92,084
+     - n/a
+     - 32,459
+     - 52% at aspect 1.3 (``R05_floorplan_for_routes.rst``)
+   * - R06
+     - esc_codec
+     - global route (failed)
+     - -20.3
+     - -75
+     - +8.0
+     - 23,970
+     - n/a
+     - 32,452
+     - aspect 1.0, route adjustment 0.20
+   * - R07
+     - esc_codec
+     - global route (failed)
+     - -31.0
+     - -112
+     - +6.7
+     - 24,483
+     - n/a
+     - 32,452
+     - table bank at the north row's east end
+   * - R08
+     - esc_codec
+     - global route (failed)
+     - -51.8
+     - -1,381
+     - +8.1
+     - 26,680
+     - n/a
+     - 32,452
+     - routability-driven placement, dropped
+   * - R09
+     - esc_codec
+     - global route
+     - -84.7
+     - -3,012
+     - +8.2
+     - 4,695 adjusted, none raw
+     - n/a
+     - 37,545
+     - 45% at aspect 0.86; rst_n to port clock gates (``R09_tall_partition.rst``)
+   * - R10
+     - esc_codec
+     - final (routed, extracted)
+     - -10.9
+     - -11
+     - +9.1
+     - 3,721 adjusted, none raw
+     - 0 (router)
+     - 37,545
+     - pins on M4, banks on the M4 grid, SRAM clocks off the gates (``R10_routed_partition.rst``)
+   * - R11
+     - esc_codec
+     - sign-off
+     - -15.7
+     - -26
+     - +8.5
+     - n/a
+     - 0
+     - 37,545
+     - LVS and DRC pass; IR 4.3%, port clock gates, unread inputs (``R11_partition_signoff.rst``)

@@ -1,4 +1,5 @@
 set place_density 0.70
+set place_flags {}
 # Each spine unit starts beside the partition pins that it serves, in the half of the spine on
 # that partition's side. The host ports' logic starts at the south end of the spine.
 set unit_anchors {

@@ -1,0 +1,2 @@
+set clock_layers M4-M7
+set route_adjustment 0.20

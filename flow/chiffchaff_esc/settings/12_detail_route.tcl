@@ -1,0 +1,2 @@
+set route_threads 8
+set route_iterations 64

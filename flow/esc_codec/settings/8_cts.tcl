@@ -1,0 +1,9 @@
+# The platform's clock wire estimate (51 ohm/um) is nearly three times that of M5, where the
+# tree is routed.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set sram_clock_pin clk
