@@ -1,4 +1,10 @@
 // Input port register group: a two-entry skid with a registered ready.
+//
+// The valid and ready flops run on the free clock, so that neither the reset
+// nor the port's valid has to reach a clock gate through the reset logic. The
+// data registers sit behind a clock gate whose enable is one OR of the port's
+// valid and the spare entry's valid: the writes themselves are guarded below,
+// so a gate that opens while the port is not ready changes nothing.
 module esc_input_port #(
   parameter int WIDTH = 66
 ) (
@@ -25,7 +31,9 @@ module esc_input_port #(
   assign head_free = ~head_valid | head_take;
 
   // CLOCK GATE
-  assign clock_enable = ~rst_n | accept | head_take | ~port_ready;
+  // The data registers change only on an accepted beat or when the spare
+  // entry moves to the head, and both need one of these valids.
+  assign clock_enable = port_valid | spare_valid;
 
   esc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -37,7 +45,7 @@ module esc_input_port #(
   // CONTROL
   assign spare_valid_next = ~head_free & (spare_valid | accept);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;

@@ -1,4 +1,8 @@
 // Output port register group with a spare entry, so that no path runs from the port's ready into the core.
+//
+// The valid flops and the reset control bits run on the free clock; the data
+// registers sit behind a clock gate whose enable comes from core-side flops
+// and the load request only, with no path from the reset or the port's ready.
 module esc_output_port #(
   parameter int WIDTH = 34,
   parameter int CONTROL_BITS = 2
@@ -27,7 +31,9 @@ module esc_output_port #(
   assign port_free = ~port_valid | port_ready;
 
   // CLOCK GATE
-  assign clock_enable = ~rst_n | load_valid | port_valid | spare_valid;
+  // The data registers change only when a word is loaded or the spare entry
+  // moves to the port, and both need one of these valids.
+  assign clock_enable = load_valid | spare_valid;
 
   esc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -37,7 +43,7 @@ module esc_output_port #(
   );
 
   // VALID BITS
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -53,7 +59,7 @@ module esc_output_port #(
 
   // DATA
   // The first and last bits are reset, so that they are never unknown while valid is low.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_data[WIDTH-1 -: CONTROL_BITS] <= '0;
     end

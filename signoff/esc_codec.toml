@@ -29,6 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["chan_rx0_last", "chan_rx1_last", "chan_rx2_last", "chan_rx3_last"]
+reason = "a channel frame is exactly 4,995 words from its _first word, so the ports carry _last for the channel's framing and the frame is never ended by it"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
