@@ -21,7 +21,7 @@ RTL_chiffchaff_esc = rtl/chiffchaff_esc.sv $(sort $(wildcard rtl/spine_*.sv)) $(
 BLACKBOX_chiffchaff_esc = blackbox=esc_codec lib=$(BUILD)/esc_codec/views/esc_codec_slow.lib
 SYNTH_EXTRA_chiffchaff_esc = $(BUILD)/esc_codec/views/esc_codec_slow.lib
 
-FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/scan.tcl flow/run_stage.tcl
+FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/scan.tcl flow/run_stage.tcl tools/hooks.tcl
 SDC = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
 # CONTENT STAMPS
@@ -117,7 +117,9 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(PLACED_STAGE).def flow/image.tcl flow/$(
 	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
 		> $(BUILD)/$(1)/logs/image.log 2>&1
 
+# The final stage writes these. The recipe makes make read their dates again afterwards.
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+	@test -f $$@
 
 # Stream of the routed DEF with the kit's cells, the SRAMs as empty cells since the kit has no
 # layout of them, and at the top the partitions' own streams

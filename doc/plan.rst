@@ -379,6 +379,49 @@ and the top's rows line up with every instance. The trial-synthesis figures
 replace the first two lines of the table, and the outline follows from the
 formula.
 
+Partition outline at freeze
+---------------------------
+
+The 66% outline placed and met timing (run R03), but it did not route. Global
+routing overflowed by 151,030 tracks (run R04), and the overflow lay in one
+column at the east end of the bank rows. Every bus between the west half
+(banks, ingress, egress and the table store) and the lanes crosses that line,
+and the bank rows block M1 to M4 there, so only the middle band's height and
+the M6 tracks over the banks carry it. About 4,100 nets needed about 3,100
+tracks at 52% and an aspect of 1.3 (run R05). A square core of the same area
+still left 24,000 tracks of overflow in that column (run R06), and a denser or
+routability-driven placement did not help (runs R07 and R08).
+
+We therefore grow the middle band instead of the width. The outline that we
+freeze is sized at 45% and an aspect of 0.86 (width over height), which keeps
+both bank rows in the west half and gives the middle band 121 um. It routes
+with no overflow on the real capacity and no router violation (runs R10 and
+R12):
+
+=====================================  ================  ================
+figure                                 first estimate    at freeze (R12)
+=====================================  ================  ================
+core                                   180 x 119.88 um   179.71 x 208.98 um
+die                                    180 x 119.88 um   179.71 x 210.06 um
+rows                                   444               774
+utilization at the floorplan           66%               44.9%
+utilization after routing (cells)      n/a               48.7% before fill
+middle band height                     32 um             121 um
+=====================================  ================  ================
+
+Two requirements are left unmet by this choice, and we list them as open: the
+66% starting utilization, and the outline of about 1.5:1 with a short edge
+facing the spine. The spine-side and channel edges are the long edges now,
+which gives both pin groups more room than the plan needed. A 1.5:1 outline
+with a 121 um middle band would take about 65,000 um2 a partition, against
+37,500 um2 here, so we keep the taller outline for the smaller die.
+
+The core stands two rows (0.54 um) inside the north and south die edges. A
+rail on the die edge got a via to the M5 straps at one place only, and those
+rails dropped six times more than the rest in the first routed sign-off (run
+R11). The bank rows sit on the core's edges, rounded inward to the 48 nm M4
+track grid so that the router reaches their pins.
+
 Partition placement
 -------------------
 
@@ -391,9 +434,11 @@ The partition is described in its R0 view, with the spine to the west.
 * The pin channels and a 2 um halo round every bank are placement blockages
   with no rows, kept for routing. The hold buffers of the SRAM inputs are
   placed at the channel mouths, in the middle band.
-* The table bank sits at the east end of the middle band between the bank
-  rows, with its pins to the west. Ingress, egress, the bank arbiters and the
-  table-store control fill the rest of the band.
+* The table bank sits at the east end of the north bank row, behind a pin
+  channel of its own, with its pins to the west (run R07). In the middle band
+  it closed a quarter of the band's east side, which every bus between the
+  west half and the lanes must cross. Ingress, egress, the bank arbiters and
+  the table-store control fill the band.
 * Encoder lanes fill the north half east of the banks, decoder lanes the south
   half. Each table register file sits at the centroid of its lanes.
 * The packer, unpacker and channel port registers run along the east edge.
@@ -439,13 +484,14 @@ the cells come to 64%.
 Partition pins
 --------------
 
-Signals route on M2 to M6, and pins are on M4 and M6.
+Signals route on M2 to M6, and the pins are on M4. Pins on M6 at the edges
+landed beside the M6 supply straps, where the router found no way in (run R10).
 
 ============  ====================================================  ====  ========================
 edge (R0)     pins, north to south                                  pins  place
 ============  ====================================================  ====  ========================
-west          ``ing_*``, ``clk``, ``rst_n``, ``scan_*``, ``egr_*``  157   middle band, 32 um
-east          ``chan_tx0``, ``chan_rx0`` and so on to ``chan_rx3``  288   whole edge, 15 um a port
+west          ``ing_*``, ``clk``, ``rst_n``, ``scan_*``, ``egr_*``  157   middle band, 121 um
+east          ``chan_tx0``, ``chan_rx0`` and so on to ``chan_rx3``  288   whole edge, 26 um a port
 north, south  none                                                  0
 ============  ====================================================  ====  ========================
 

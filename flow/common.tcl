@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 source $flow_dir/platform.tcl
 source $flow_dir/scan.tcl
+source $project_dir/tools/hooks.tcl
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)

@@ -103,12 +103,12 @@ def orient_size(size, orient):
     return (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
 
 
-def utilization(check, design, sizes, target, tolerance):
+def utilization(check, design, sizes, target, tolerance, margin=0.0):
     area = 0.0
     for master, _, _, _ in design.components.values():
         width, height = sizes[master]
         area += width * height
-    core = design.um(design.die[2] - design.die[0]) * design.um(design.die[3] - design.die[1])
+    core = design.um(design.die[2] - design.die[0]) * (design.um(design.die[3] - design.die[1]) - 2 * margin)
     share = area / core
     check.expect(abs(share - target) <= tolerance,
                  "utilization at the floorplan %.1f%% (target %.0f%%)" % (100 * share, 100 * target))
@@ -168,48 +168,60 @@ def rows_clear_of(check, design, boxes, text):
 
 def check_partition(check, floorplan, placed, values, sizes):
     die = placed.die
+    dbu = placed.dbu
     width, height = placed.um(die[2]), placed.um(die[3])
     channel, halo = float(values["pin_channel"]), float(values["macro_halo"])
+    margin, pitch = float(values["core_margin"]), float(values["pin_track_pitch"])
+    core_low, core_high = margin, height - margin
 
-    utilization(check, floorplan, sizes, float(values["target_utilization"]), 0.015)
-    check.expect(abs(width / height - float(values["aspect_ratio"])) <= 0.1, "outline %.2f x %.2f um, about 1.5:1" % (width, height))
-    check.expect(round(height / 0.27) % 2 == 0, "even row count (%d)" % round(height / 0.27))
+    utilization(check, floorplan, sizes, float(values["target_utilization"]), 0.015, margin)
+    check.expect(abs(width / (core_high - core_low) - float(values["aspect_ratio"])) <= 0.05,
+                 "core %.2f x %.2f um, aspect %s" % (width, core_high - core_low, values["aspect_ratio"]))
+    rows = round((core_high - core_low) / 0.27)
+    check.expect(rows % 2 == 0, "even row count (%d)" % rows)
     check.expect(values["signal_layers"] == "M2-M6", "signal layers %s" % values["signal_layers"])
-    pin_layers(check, placed, {"M4", "M6"}, "signal")
+    pin_layers(check, placed, set(values["pin_layers"].split()), "signal")
 
-    # Banks: four a row, MY then R0 in each pair, pin edges facing across the channel
+    # Banks: four a row, MY then R0 in each pair, pin edges facing across the channel, each row
+    # within one M4 track pitch of the core's edge
     bank_width, bank_height = sizes["fakeram_256x64"]
     for kind, at_north in (("enc", True), ("dec", False)):
         banks = sorted((x, y, orient) for name, (master, x, y, orient) in placed.components.items()
                        if master == "fakeram_256x64" and "_%s_" % kind in name)
         check.expect(len(banks) == 4, "four %s banks" % kind)
-        flush = all(abs(placed.um(y) + bank_height - height) < 1e-3 if at_north else y == 0 for _, y, _ in banks)
-        check.expect(flush, "%s banks flush with the %s edge" % (kind, "north" if at_north else "south"))
+        if at_north:
+            flush = all(0 <= core_high - (placed.um(y) + bank_height) < pitch for _, y, _ in banks)
+        else:
+            flush = all(0 <= placed.um(y) - core_low < pitch for _, y, _ in banks)
+        on_tracks = all(abs(placed.um(y) / pitch - round(placed.um(y) / pitch)) < 1e-6 for _, y, _ in banks)
+        check.expect(flush and on_tracks, "%s banks flush with the %s core edge, on the M4 tracks" % (kind, "north" if at_north else "south"))
         check.expect([orient for _, _, orient in banks] == [MY, R0, MY, R0], "%s banks MY, R0, MY, R0 from the west" % kind)
         gaps = [placed.um(banks[i + 1][0] - banks[i][0]) - bank_width for i in range(3)]
         check.expect(abs(gaps[0] - channel) < 1e-3 and abs(gaps[2] - channel) < 1e-3 and abs(gaps[1]) < 1e-3,
                      "%s pin channels %.2f and %.2f um" % (kind, gaps[0], gaps[2]))
         check.expect(placed.um(banks[-1][0]) + bank_width <= width / 2, "%s banks in the west half" % kind)
 
+    # Table bank at the east end of the north bank row, behind its own pin channel
     table = [(x, y, orient) for master, x, y, orient in placed.components.values() if master == "fakeram7_128x64"]
     table_width, table_height = sizes["fakeram7_128x64"]
     row_end = 4 * bank_width + 2 * channel
     check.expect(len(table) == 1 and table[0][2] == R0, "table bank R0")
     if table:
         x, y = placed.um(table[0][0]), placed.um(table[0][1])
-        check.expect(abs(x + table_width - row_end) < 1e-3 and bank_height + halo <= y and
-                     y + table_height <= height - bank_height - halo, "table bank at the east end of the middle band")
+        check.expect(abs(x - (row_end + channel)) < 1e-3 and 0 <= core_high - (y + table_height) < pitch,
+                     "table bank at the east end of the north bank row, behind a %.0f um pin channel" % channel)
 
-    # Keep-outs: banks with channels and halos, table bank with its halo
-    dbu = placed.dbu
-    needed = [(0, 0, round((row_end + halo) * dbu), round((bank_height + halo) * dbu)),
-              (0, die[3] - round((bank_height + halo) * dbu), round((row_end + halo) * dbu), die[3])]
+    # Keep-outs: bank rows with channels and halos, table bank with its channel and halo
+    needed = [(0, round(core_low * dbu), round((row_end + halo) * dbu), round((core_low + bank_height + halo) * dbu)),
+              (0, round((core_high - bank_height - halo) * dbu), round((row_end + halo) * dbu), round(core_high * dbu)),
+              (round(row_end * dbu), round((core_high - table_height - halo) * dbu),
+               round((row_end + channel + table_width + halo) * dbu), round(core_high * dbu))]
     covered = all(any(b[0] <= n[0] and b[1] <= n[1] and b[2] >= n[2] and b[3] >= n[3] for b in placed.blockages) for n in needed)
-    check.expect(covered, "bank rows, pin channels and halos are placement blockages")
+    check.expect(covered, "bank rows, table bank, pin channels and halos are placement blockages")
     rows_clear_of(check, placed, placed.blockages, "partition")
 
     # Pins: spine side west in the middle band, channel side east in the engines' order
-    low, high = round((bank_height + halo) * dbu), die[3] - round((bank_height + halo) * dbu)
+    low, high = round((core_low + bank_height + halo) * dbu), round((core_high - bank_height - halo) * dbu)
     spine = [name for name in placed.pins if re.match(r"(clk|rst_n|scan_|ing_|egr_)", name)]
     west = all(placed.pins[name]["at"][0] < 1000 and low <= placed.pins[name]["at"][1] <= high for name in spine)
     check.expect(west, "spine-side pins on the west edge between the bank rows (%d)" % len(spine))

@@ -37,9 +37,12 @@ report_line [format "flops     %d, counted as scan flops" $flops]
 report_line [format "area      cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
-# The core fills the die, so the banks lie flush with its edges and the pins sit on the core edge.
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] -site $site
+# The core spans the die's width, so the pins sit on the core's east and west edges. It stands
+# a few rows inside the north and south edges: a rail on the die edge gets no vias to the
+# straps, and in the first routed partition those rails dropped six times more than the rest.
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $core_width $die_height] \
+    -core_area [list 0 $core_margin $core_width [expr {$core_height + $core_margin}]] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

@@ -26,36 +26,46 @@ if {$row_length + $macro_halo > $core_width / 2} {
     error "the bank rows ($row_length um) do not fit the west half of a $core_width um core"
 }
 
+# The banks' M4 pins lie on the M4 tracks only where a bank's y is a whole number of track
+# pitches, so each row stands up to one pitch inside the core's edge.
+set core_low [to_um [$core yMin]]
+set core_high [to_um [$core yMax]]
+proc on_pin_tracks {y rounding} {
+    set tracks [expr {$y / $::pin_track_pitch}]
+    if {abs($tracks - round($tracks)) < 1e-6} { set tracks [expr {round($tracks)}] }
+    expr {$::pin_track_pitch * ($rounding eq "down" ? floor($tracks) : ceil($tracks))}
+}
+set north_y [on_pin_tracks [expr {$core_high - $bank_height}] down]
+set south_y [on_pin_tracks $core_low up]
 foreach name $encode x $bank_x orient $bank_orient {
-    place_macro -macro_name $name -location [list $x [expr {$core_height - $bank_height}]] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $north_y] -orientation $orient -exact
 }
 foreach name $decode x $bank_x orient $bank_orient {
-    place_macro -macro_name $name -location [list $x 0.0] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $south_y] -orientation $orient -exact
 }
 
 # TABLE BANK
-# At the east end of the middle band, pins facing west to the table-store control
+# At the east end of the north bank row, behind its own pin channel, pins facing west. In the
+# middle band it would close a quarter of the band's east side, which every bus between the
+# west half and the lanes must cross.
 set table [lindex [instances_of_masters $table_master] 0]
 set table_db [$table getMaster]
 set table_width [to_um [$table_db getWidth]]
 set table_height [to_um [$table_db getHeight]]
-set table_y [expr {$row_height * round(($core_height - $table_height) / 2 / $row_height)}]
-set middle_band [expr {$core_height - 2 * ($bank_height + $macro_halo)}]
-if {$middle_band < $table_height + 2 * $macro_halo} {
-    error "the middle band ($middle_band um) is too low for the table bank"
-}
-place_macro -macro_name [$table getName] -location [list [expr {$row_length - $table_width}] $table_y] -orientation R0 -exact
+set table_x [expr {$row_length + $pin_channel}]
+set table_y [on_pin_tracks [expr {$core_high - $table_height}] down]
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
 
 foreach inst [macros] { $inst setPlacementStatus FIRM }
 
 # KEEP-OUTS
 # Each bank row with its pin channels and halos is one full blockage, and so is the table bank
-# with its halo. No rows are left there: SRAM hold buffers go to the channel mouths.
+# with its channel and halo. No rows are left there: SRAM hold buffers go to the channel mouths.
+set table_east [expr {$table_x + $table_width + $macro_halo}]
 set keepouts [list \
-    [list 0.0 [expr {$core_height - $bank_height - $macro_halo}] [expr {$row_length + $macro_halo}] $core_height] \
-    [list 0.0 0.0 [expr {$row_length + $macro_halo}] [expr {$bank_height + $macro_halo}]] \
-    [list [expr {$row_length - $table_width - $macro_halo}] [expr {$table_y - $macro_halo}] \
-          [expr {$row_length + $macro_halo}] [expr {$table_y + $table_height + $macro_halo}]]]
+    [list 0.0 [expr {$north_y - $macro_halo}] [expr {$row_length + $macro_halo}] $core_high] \
+    [list 0.0 $core_low [expr {$row_length + $macro_halo}] [expr {$south_y + $bank_height + $macro_halo}]] \
+    [list $row_length [expr {$table_y - $macro_halo}] $table_east $core_high]]
 foreach box $keepouts {
     create_blockage -region $box
 }

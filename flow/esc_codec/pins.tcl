@@ -1,12 +1,11 @@
 # SIDES
 # Spine ports on the west edge, in the middle band between the bank rows. Ingress faces the
 # encode banks to the north, egress the decode banks to the south.
-set core [core_box]
-set core_width [to_um [$core dx]]
-set core_height [to_um [$core dy]]
+set core_low [to_um [[core_box] yMin]]
+set core_high [to_um [[core_box] yMax]]
 set bank_height [to_um [[[ord::get_db] findMaster $bank_master] getHeight]]
-set band_low [expr {$bank_height + $macro_halo}]
-set band_high [expr {$core_height - $bank_height - $macro_halo}]
+set band_low [expr {$core_low + $bank_height + $macro_halo}]
+set band_high [expr {$core_high - $bank_height - $macro_halo}]
 set band_third [expr {($band_high - $band_low) / 3}]
 
 proc edge_range {edge low high} {
@@ -22,11 +21,11 @@ set_io_pin_constraint -pin_names [get_ports {egr_*}] \
 
 # Channel ports on the east edge, north to south chan_tx0, chan_rx0, chan_tx1 .. chan_rx3,
 # each port in its own eighth of the edge
-set slot [expr {$core_height / 8}]
+set slot [expr {($core_high - $core_low) / 8}]
 set index 0
 foreach channel {0 1 2 3} {
     foreach direction {tx rx} {
-        set high [expr {$core_height - $index * $slot}]
+        set high [expr {$core_high - $index * $slot}]
         set_io_pin_constraint -pin_names [get_ports chan_${direction}${channel}_*] \
             -region [edge_range right [expr {$high - $slot}] $high]
         incr index
@@ -35,7 +34,7 @@ foreach channel {0 1 2 3} {
 
 # The bank rows close the west edge beside them, and no pin goes north or south.
 place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keepout \
-    -exclude [edge_range left 0 $band_low] -exclude [edge_range left $band_high $core_height] \
+    -exclude [edge_range left 0 $band_low] -exclude [edge_range left $band_high [to_um [[[block] getDieArea] yMax]]] \
     -exclude top:* -exclude bottom:*
 
 report_summary

@@ -9,6 +9,11 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# The scan enable is constant in both modes, so the timer gives its tree no slew, and the
+# repairs above may leave a weak cell on it. In R12 sign-off read 0.42 ns at SS on such a net
+# (limit 0.32). Its tree is repaired again on the routed wires, with a margin.
+repair_case_port_nets -slew_margin $case_net_slew_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 check_placement

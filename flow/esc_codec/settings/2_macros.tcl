@@ -6,3 +6,4 @@ set pin_channel 10.0
 set macro_halo 2.0
 # Row pieces shorter than this beside a macro get no tap, so they are removed
 set shortest_row 14.0
+set pin_track_pitch 0.048

@@ -1,7 +1,8 @@
-set place_density 0.70
+set place_density 0.58
+set place_flags {}
 # Seed boxes as shares of the core from its south-west corner (R0 view, spine to the west):
 # west x, south y, east x, north y. Table register files start at the centroid of their lanes,
-# channel ports at their pins.
+# channel ports at their pins, table-store control below the table bank's channel.
 set unit_seeds {
     encoder_lanes   {u_encoder.*}                  0.46 0.50 0.92 1.00
     decoder_lanes   {u_decoder.*}                  0.46 0.00 0.92 0.50
@@ -19,7 +20,7 @@ set unit_seeds {
     channel_rx3     {gen_rx_port?3?.*}             0.96 0.00 1.00 0.13
     ingress         {u_ingress.* u_ing_port.*}     0.00 0.50 0.25 0.66
     egress          {u_egress.* u_egr_port.*}      0.00 0.34 0.25 0.50
-    table_store     {u_table_store.*}              0.25 0.42 0.35 0.58
+    table_store     {u_table_store.*}              0.46 0.70 0.56 0.82
     encode_banks    {gen_enc_bank*}                0.20 0.56 0.36 0.66
     decode_banks    {gen_dec_bank*}                0.20 0.34 0.36 0.44
 }
