@@ -1,3 +1,3 @@
 set clock_layers M4-M6
 set route_adjustment 0.20
-set case_net_slew_margin 20
+set scan_enable_strength 4
