@@ -167,6 +167,8 @@ check-floorplan: $(BUILD)/esc_codec/$(PLACED_STAGE).def $(BUILD)/chiffchaff_esc/
 		echo "the floorplan check passed banks that face away from their pin channels"; exit 1; fi
 	grep "FAIL" $(BUILD)/esc_codec/turned_banks.log
 
+include scripts/checks.mk
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 

@@ -1,0 +1,74 @@
+# OWN CHECKS
+# Targets of the project that the sign-off command does not measure. Each check prints one line
+# an item and a verdict, and fails on a missing input. The flow's variables (BUILD, LEVELS and
+# the stage names) come from the Makefile, which includes this file after setting them.
+BUILD ?= build
+LEVELS ?= esc_codec chiffchaff_esc
+FLOORPLAN_STAGE ?= 5_scan
+PLACED_STAGE ?= 7_detail_place
+
+.PHONY: flat-timing flat-timing-placed budget-table check-utilization check-slvt check-ir-split \
+	check-port-clocks own-checks test-checks
+
+# A level's final DEF where it exists, else its placed one
+layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/$(PLACED_STAGE).def)
+
+# FLAT TIMING
+# Both levels' final netlists and SPEF files, timed flat at SS and FF in both modes.
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.v
+FLAT_TOP_SPEF ?= $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.spef
+FLAT_PART_NETLIST ?= $(BUILD)/esc_codec/final/esc_codec.v
+FLAT_PART_SPEF ?= $(BUILD)/esc_codec/final/esc_codec.spef
+
+# $(call flat_timing,TOP NETLIST,TOP SPEF,OUTPUT FOLDER,WHERE THE TOP NETLIST COMES FROM)
+define flat_timing
+	@mkdir -p $(3)
+	TOP_NETLIST=$(1) TOP_SPEF=$(2) TOP_SOURCE="$(4)" PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
+		OUT=$(3) $(call layout,flow/flat_timing.tcl) > $(3)/flat_timing.log 2>&1 \
+		|| { tail -n 5 $(3)/flat_timing.log; exit 1; }
+	@sed -n '1,/^Setup and hold counts/p' $(3)/flat_timing.rpt
+endef
+
+flat-timing:
+	$(call flat_timing,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_OUT),final netlist)
+
+# An early look with the placed top, which has neither a clock tree nor parasitics yet. Its
+# report says so, and the port clock check refuses it.
+FLAT_PLACED_OUT ?= $(BUILD)/flat/placed
+flat-timing-placed: $(BUILD)/chiffchaff_esc/$(PLACED_STAGE).odb
+	@mkdir -p $(FLAT_PLACED_OUT)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $(FLAT_PLACED_OUT))/chiffchaff_esc.v \
+		> $(FLAT_PLACED_OUT)/write_netlist.tcl
+	$(call layout,$(FLAT_PLACED_OUT)/write_netlist.tcl) > $(FLAT_PLACED_OUT)/write_netlist.log 2>&1
+	$(call flat_timing,$(FLAT_PLACED_OUT)/chiffchaff_esc.v,$(FLAT_PLACED_OUT)/none.spef,$(FLAT_PLACED_OUT),written from $<)
+
+# The before section of the budget history, from the flat report in FLAT_OUT
+budget-table:
+	python3 scripts/budget_table.py --report $(FLAT_OUT) --doc doc/budget_history.rst --section before
+
+# LAYOUT TARGETS
+check-utilization: $(BUILD)/esc_codec/$(FLOORPLAN_STAGE).def
+	python3 scripts/check_utilization.py --floorplan $< --final $(call layout_def,esc_codec) \
+		--settings flow/esc_codec/settings/1_floorplan.tcl
+
+check-slvt:
+	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(level)=$(call layout_def,$(level)))
+
+check-ir-split:
+	python3 scripts/check_ir_split.py --partition $(BUILD)/signoff/esc_codec/report.json \
+		--top $(BUILD)/signoff/chiffchaff_esc/report.json
+
+check-port-clocks:
+	python3 scripts/check_port_clocks.py --report $(FLAT_OUT)/port_clocks.tsv
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@status=0; \
+	for check in check-utilization check-slvt check-ir-split check-port-clocks; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+test-checks:
+	python3 -m pytest -q tests/checks
