@@ -75,21 +75,40 @@ proc order_chains {flops chains strip_height} {
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set band [lrange $located $first $last]
         set height [expr {[lindex $band end 2] - [lindex $band 0 2]}]
-        set strips [expr {max(2, 2 * round($height / (2.0 * $strip_height)))}]
+        set strips [expr {max(2, 2 * round([to_um $height] / (2.0 * $strip_height)))}]
         set size [llength $band]
         set path {}
         for {set strip 0} {$strip < $strips} {incr strip} {
             set part [lrange $band [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
-            if {$strip % 2 == 0} {
-                set part [lsort -integer -increasing -index 1 $part]
-            } else {
-                set part [lsort -integer -decreasing -index 1 $part]
+            set direction [expr {$strip % 2 == 0 ? "-increasing" : "-decreasing"}]
+            set part [lsort -integer $direction -index 1 $part]
+            if {[info exists ::scan_clock_groups] && $::scan_clock_groups} {
+                set part [group_by_clock $part $direction]
             }
             lappend path {*}[lmap item $part { lindex $item 0 }]
         }
         lappend ordered $path
     }
     return $ordered
+}
+
+# Within a strip, the flops of one clock net (the ungated clock or one clock gate's output) go
+# in a run, and the runs in the order of their mean x. A chain that steps between branches of
+# the tree at every flop needs a hold buffer at nearly every scan input.
+proc group_by_clock {part direction} {
+    set groups [dict create]
+    foreach item $part {
+        set net [[[lindex $item 0] findITerm CLK] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $item
+    }
+    set runs [lmap {net items} $groups {
+        set sum 0
+        foreach item $items { incr sum [lindex $item 1] }
+        list [expr {$sum / [llength $items]}] $items
+    }]
+    set grouped {}
+    foreach run [lsort -integer $direction -index 0 $runs] { lappend grouped {*}[lindex $run 1] }
+    return $grouped
 }
 
 # The scan output port leaves the constant that the RTL tied to it and takes the last flop.
