@@ -36,7 +36,7 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan place images views check-floorplan clean FORCE
+.PHONY: all synth floorplan place images views layout check-floorplan clean FORCE
 all: place images
 
 # SYNTHESIS
@@ -107,6 +107,8 @@ place-$(1): $(BUILD)/$(1)/$(PLACED_STAGE).odb
 image-$(1): $(BUILD)/$(1)/$(1).png
 route-$(1): $(BUILD)/$(1)/12_detail_route.odb
 final-$(1): $(BUILD)/$(1)/final/$(1).gds
+layout-$(1): $(BUILD)/$(1)/final/$(1).def
+layout: layout-$(1)
 final-image-$(1): doc/images/$(1).png
 floorplan: floorplan-$(1)
 place: place-$(1)
@@ -135,7 +137,7 @@ doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/image.tcl flow/$(1)/confi
 		> $(BUILD)/$(1)/logs/final_image.log 2>&1
 	convert $(BUILD)/$(1)/final/$(1).png -resize 600x -colors 32 $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) route-$(1) final-$(1) final-image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) route-$(1) final-$(1) final-image-$(1) layout-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
