@@ -91,6 +91,9 @@ bit tx_bad [NPORT];
 int tx_ready_pct [NPORT];
 longint tx_block_from [NPORT];
 longint tx_block_to [NPORT];
+int tx_hold_word [NPORT];                        // frame word after which the port stalls, -1 if none
+int tx_hold_cycles [NPORT];
+int tx_hold_left [NPORT];
 bit tx_stalled [NPORT];
 logic [34:0] tx_held [NPORT];
 bit loopback = 1;
@@ -469,6 +472,10 @@ function automatic void tx_word(int p, logic [31:0] data, logic first, logic las
     enc_words[inst]++;
   end
   tx_pos[p]++;
+  if (tx_pos[p] == tx_hold_word[p] && tx_hold_cycles[p] > 0) begin
+    tx_hold_left[p] = tx_hold_cycles[p];
+    tx_hold_cycles[p] = 0;
+  end
   if (tx_pos[p] == TB_FRAME_WORDS) begin
     tx_page[p] = null;
     enc_pages[inst]++;
@@ -489,6 +496,10 @@ endfunction
 function automatic logic tx_ready_next(int p);
   if (cycle >= tx_block_from[p] && cycle < tx_block_to[p])
     return 0;
+  if (tx_hold_left[p] > 0) begin
+    tx_hold_left[p]--;
+    return 0;
+  end
   return ($urandom % 100) < tx_ready_pct[p];
 endfunction
 
@@ -1367,6 +1378,9 @@ initial begin
     tx_ready_pct[p] = 100;
     tx_block_from[p] = 0;
     tx_block_to[p] = 0;
+    tx_hold_word[p] = -1;
+    tx_hold_cycles[p] = 0;
+    tx_hold_left[p] = 0;
     tx_stalled[p] = 0;
     tx_held[p] = 0;
     rx_pos[p] = 0;
@@ -1685,6 +1699,14 @@ task automatic test_backpressure();
   rx_hold_word[2] = 1234;
   rx_hold_cycles[2] = 2500;
   rx_last_noise = 1;
+
+  // Each instance's first frame stalls nine words before its end, for long enough that the words left
+  // in the packer and the next frame's header fill the word FIFO
+  for (int i = 0; i < NINST; i++) begin
+    tx_hold_word[4 * i] = TB_FRAME_WORDS - 9;
+    tx_hold_cycles[4 * i] = 100;
+  end
+
   config_every = 16;
   for (int i = 0; i < NINST; i++) begin
     queue_read(stored_read(i, 2, 1));
