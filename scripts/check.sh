@@ -48,19 +48,35 @@ early_step() {
 # SPECIFICATION AND RTL
 step lock signoff lock
 step model python3 -m pytest -q model
+step check_tests python3 -m pytest -q tests/checks
 step unit make unit
+step lanes make lanes-refused
 step bench_esc_codec signoff_step esc_codec lock,design,bench,coverage,mutants
-step bench_chiffchaff_esc signoff_step chiffchaff_esc lock,design,bench
+step bench_chiffchaff_esc signoff_step chiffchaff_esc lock,design,bench,coverage
 step xcheck_esc_codec make xcheck-esc_codec
 step xcheck_chiffchaff_esc make xcheck-chiffchaff_esc
 
-# LAYOUT AT FULL SIZE
-step place make THREADS=8 place
+# LAYOUT AT FULL SIZE, THROUGH ROUTING AND EXTRACTION
+step layout make THREADS=8 layout
 step floorplan make check-floorplan
 step early_esc_codec early_step esc_codec
 step early_chiffchaff_esc early_step chiffchaff_esc
-step eqcheck_esc_codec make eqcheck-esc_codec
-step eqcheck_chiffchaff_esc make eqcheck-chiffchaff_esc
+step routed_esc_codec python3 scripts/check_routed.py esc_codec
+step routed_chiffchaff_esc python3 scripts/check_routed.py chiffchaff_esc
+step utilization make check-utilization
+step slvt make check-slvt
+
+# ROUTED NETLISTS
+step eqcheck_esc_codec make eqcheck-esc_codec NETLIST_esc_codec=build/esc_codec/final/esc_codec.v EQCHECK_OUT=build/eq_final
+step eqcheck_chiffchaff_esc make eqcheck-chiffchaff_esc NETLIST_chiffchaff_esc=build/chiffchaff_esc/final/chiffchaff_esc.v EQCHECK_OUT=build/eq_final
+step scan_esc_codec make scan-esc_codec
+step scan_chiffchaff_esc make scan-chiffchaff_esc
+step scan_selftest make scan-selftest
+step xcheck_gate_esc_codec make xcheck-gate-esc_codec
+step xcheck_gate_chiffchaff_esc make xcheck-gate-chiffchaff_esc
+step xcheck_gate_selftest make xcheck-gate-selftest
+step flat_timing make flat-timing
+step port_clocks make check-port-clocks
 
 echo
 if [ "$failed" -gt 0 ]; then
