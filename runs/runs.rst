@@ -139,3 +139,23 @@ beside this table.
      - 0
      - 37,545
      - LVS and DRC pass; IR 4.3%, port clock gates, unread inputs (``R11_partition_signoff.rst``)
+   * - R12
+     - esc_codec
+     - sign-off
+     - +22.4
+     - 0
+     - +7.2
+     - 909 adjusted, none raw
+     - 0
+     - 37,556
+     - inset core, M5 straps at 5.4 um, port gates fixed; fails only the scan enable's slew (``R12_partition_signoff.rst``)
+   * - R13
+     - esc_codec
+     - sign-off
+     - +24.9
+     - 0
+     - +7.0
+     - 909 adjusted, none raw
+     - 0
+     - 37,556
+     - scan enable tree raised; every check passes but two stale pending rows (``R13_scan_enable_tree.rst``)
