@@ -102,12 +102,6 @@ read_verilog $top_netlist
 read_verilog $part_netlist
 link_design -hier chiffchaff_esc
 
-# PARASITICS
-if {[file exists $top_spef]} { read_spef $top_spef }
-if {[file exists $part_spef]} {
-    foreach inst $instances { read_spef -path $inst $part_spef }
-}
-
 # CONSTRAINTS
 # The top's SDC is read with the tree built, so its port budgets count from the registers' mean
 # clock arrival over the whole flat design. Modes and scenes are made first, so that the SDC
@@ -124,6 +118,15 @@ foreach mode {func shift} {
 foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# Read once the scenes exist, since a file serves only the corners that are defined when it
+# is read: read before them, the SS and FF scenes kept bare wires inside the partitions, which
+# read 34 ps better setup and 40 ps worse hold there than the partition's own sign-off.
+if {[file exists $top_spef]} { read_spef $top_spef }
+if {[file exists $part_spef]} {
+    foreach inst $instances { read_spef -path $inst $part_spef }
 }
 
 set clock_name [get_name [lindex [all_clocks] 0]]
