@@ -106,8 +106,8 @@ Architecture
        changes.
      - medium
      - LANES is 4 or 8, and other values stop elaboration.
-     - Trial synthesis at 8, and at 4 if needed, chooses the value. A check
-       that 5 to 7 are refused is open.
+     - ``make lanes-refused``: 0, 2, 3, 5, 6, 7, 9 and 16 stop at the guard,
+       4 and 8 elaborate.
    * - 10
      - A flag read after each page waited on egress behind a page packet of
        up to 5,504 cycles, ingress stopped behind it, and the encode rate fell
@@ -130,10 +130,12 @@ Architecture
        long. The encoder lanes east of it came to 80 to 97% while the middle
        band was 15% full.
      - medium
-     - The table bank is placed at the east end of the middle band. Both lane
-       regions come to about 71% at the first estimate.
-     - ``scripts/check_floorplan`` (macro places). Placed density per lane
-       region is open.
+     - The table bank went to the middle band at first. In the routed outline
+       the middle band is 121 um high, and the table bank is back at the east
+       end of the north bank row behind its own pin channel (runs R07, R09),
+       since in the band it narrowed the crossing that every bus must take.
+     - ``scripts/region_density.py`` on run R14: encoder lanes 44.0%, decoder
+       lanes 50.1%, middle band 29.9% after routing (bar 80%).
 
 Plan
 ====
