@@ -159,3 +159,13 @@ beside this table.
      - 0
      - 37,556
      - scan enable tree raised; every check passes but two stale pending rows (``R13_scan_enable_tree.rst``)
+   * - R14
+     - esc_codec
+     - sign-off, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +8.0
+     - none over the real capacity
+     - 0
+     - 37,556
+     - scan strips counted in microns: 10,000 fewer cells, half the wire (``R14_partition_signed_off.rst``)
