@@ -46,14 +46,23 @@ for pair in words(blocks):
         sys.exit(1)
     before = {cell.cell_index() for cell in layout.each_cell()}
     target.copy_tree(source)
+    # Matches are found once a cell, before any instance changes. Changing instances between
+    # reads of bbox() updated the whole layout each time, and the merge of a routed partition
+    # had not ended after 40 minutes.
+    replacement = {}
+    for copy in layout.each_cell():
+        if copy.cell_index() in before:
+            continue
+        base = re.sub(r"\$\d+$", "", copy.name)
+        original = layout.cell(base) if base != copy.name else None
+        if original is not None and original.cell_index() in before and \
+                original.bbox() == copy.bbox() and original.child_instances() == copy.child_instances():
+            replacement[copy.cell_index()] = original.cell_index()
+    layout.start_changes()
     for inst in list(target.each_inst()):
-        copy = inst.cell
-        if copy.cell_index() not in before:
-            base = re.sub(r"\$\d+$", "", copy.name)
-            original = layout.cell(base) if base != copy.name else None
-            if original is not None and original.cell_index() in before and \
-                    original.bbox() == copy.bbox() and original.child_instances() == copy.child_instances():
-                inst.cell_index = original.cell_index()
+        if inst.cell_index in replacement:
+            inst.cell_index = replacement[inst.cell_index]
+    layout.end_changes()
     for cell in list(layout.each_cell()):
         if cell.cell_index() not in before and cell.parent_cells() == 0 and cell.cell_index() != top_cell.cell_index():
             layout.prune_cell(cell.cell_index(), -1)

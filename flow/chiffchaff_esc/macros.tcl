@@ -11,8 +11,12 @@ set spine_east [expr {$die_width - $spine_west}]
 
 # PARTITIONS
 # South pair on the die's south edge, north pair on its north edge, each against the spine.
+# The north pair stands a whole number of track pitches of the partition's pin layer above the
+# die's edge, or its pins lie between the top's tracks and the router cannot reach them.
+set pin_pitch [to_um [[[[ord::get_db] getTech] findLayer $partition_pin_layer] getPitch]]
+set north_y [expr {$pin_pitch * floor(($die_height - $partition_height) / $pin_pitch + 1e-6)}]
 foreach {name row side orient} $partitions {
-    set y [expr {$row eq "south" ? 0.0 : $die_height - $partition_height}]
+    set y [expr {$row eq "south" ? 0.0 : $north_y}]
     set x [expr {$side eq "west" ? $spine_west - $partition_width : $spine_east}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [[block] findInst $name] setPlacementStatus FIRM
@@ -30,5 +34,14 @@ foreach box $keepouts { create_blockage -region $box }
 remove_rows_under $keepouts $shortest_row
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $shortest_row
+
+# ROW CHANNEL
+# Global placement keeps the spine's logic out of the row channel, whose rows are for the
+# buffers of repair. Spine cells that spread there pulled 1,100 nets through the channel
+# mouths, more than the tracks across the spine's edges.
+set channel_south $partition_height
+set channel_north [expr {$die_height - $partition_height}]
+create_blockage -soft -region [list $strip $channel_south $spine_west $channel_north]
+create_blockage -soft -region [list $spine_east $channel_south [expr {$die_width - $strip}] $channel_north]
 
 report_summary

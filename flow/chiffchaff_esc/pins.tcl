@@ -42,6 +42,7 @@ for {set channel 0} {$channel < 16} {incr channel} {
 }
 
 place_pins -hor_layers $side_layers -ver_layers $south_layers -corner_avoidance $pin_corner_keepout \
+    -min_distance $pin_track_step -min_distance_in_tracks \
     -exclude top:* -exclude [edge_range bottom 0 $spine_west] -exclude [edge_range bottom $spine_east $die_width]
 
 report_summary

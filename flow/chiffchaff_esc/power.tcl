@@ -30,6 +30,71 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# SOUTH PINS CLEAR OF THE STRAPS
+# The host and test pins were placed before the grid, and the spine's M5 and M7 straps run to
+# the south edge. A pin that stands within a track of a strap of its layer moves along the
+# edge to the nearest free track, else the router cannot reach it.
+proc strap_boxes {layer top} {
+    set boxes {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer && [$box yMin] <= $top} { lappend boxes [list [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc near_strap {center half clearance boxes} {
+    foreach box $boxes {
+        lassign $box x1 x2
+        if {$center + $half + $clearance > $x1 && $center - $half - $clearance < $x2} { return 1 }
+    }
+    return 0
+}
+
+set moved 0
+foreach layer_name $south_layers {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set pitch [$layer getPitch]
+    set pins {}
+    foreach bterm [[block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $layer && [$box yMin] == [[core_box] yMin]} { lappend pins [list $bpin $box] }
+            }
+        }
+    }
+    set taken [lmap item $pins { expr {([[lindex $item 1] xMin] + [[lindex $item 1] xMax]) / 2} }]
+    foreach item $pins {
+        lassign $item bpin box
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        set half [expr {($x2 - $x1) / 2}]
+        set center [expr {$x1 + $half}]
+        set boxes [strap_boxes $layer $y2]
+        if {![near_strap $center $half $pitch $boxes]} continue
+        set found ""
+        for {set step 1} {$step < 200 && $found eq ""} {incr step} {
+            foreach candidate [list [expr {$center + $step * $pitch}] [expr {$center - $step * $pitch}]] {
+                if {[near_strap $candidate $half $pitch $boxes]} continue
+                if {[llength [lmap other $taken { if {abs($other - $candidate) < $pitch} { set other } else continue }]]} continue
+                set found $candidate
+                break
+            }
+        }
+        if {$found eq ""} { error "no free track for [[$bpin getBTerm] getName] on $layer_name" }
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer [expr {$found - $half}] $y1 [expr {$found + $half}] $y2
+        set taken [lmap other $taken { expr {$other == $center ? $found : $other} }]
+        incr moved
+    }
+}
+report_line "pins      $moved south pins moved clear of the straps"
+
 # DIE SUPPLY PINS
 # The bumps land on the M9 straps, so these are the die's supply pins over their whole length.
 strap_pins M9

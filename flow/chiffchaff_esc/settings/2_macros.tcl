@@ -6,5 +6,6 @@ set partitions {
     u_codec2 north east R0
     u_codec3 north west MY
 }
+set partition_pin_layer M4
 set partition_halo 1.0
 set shortest_row 14.0

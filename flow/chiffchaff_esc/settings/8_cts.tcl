@@ -6,4 +6,3 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 30
-set sram_clock_pin clk
