@@ -535,6 +535,27 @@ size the spine like a partition, W_spine = A_spine / (0.66 x 252 um), which at
 the estimate is 46 um and makes the die 438 um wide. The column width is fixed from the top's
 trial synthesis, and 422 um stands until then.
 
+Top outline at freeze
+---------------------
+
+The taller partition sets the top's outline (runs R20 to R23):
+
+============  ==================================================  ========
+item          derivation                                          um
+============  ==================================================  ========
+edge strips   tapped rows for the channel port buffers            16
+spine column  its cells at about 66%; at 40 um they spilled       46.01
+              into the row channel (run R20)
+die width     16 + 179.71 + 46.01 + 179.71 + 16                   437.40
+row channel   plain channel, under the 12 um maximum              11.88
+die height    two partitions, the channel and the margins         432.00
+============  ==================================================  ========
+
+The north pair stands a whole number of M4 pitches above the die's south
+edge, so that the top's M4 tracks meet the partitions' pins (run R22). The
+row channel outside the spine carries soft placement blockages, so that the
+spine's cells stay in its column.
+
 Top pins
 --------
 
@@ -568,11 +589,16 @@ The static IR drop limit is 3% per rail. Since the drops of the two levels add,
 we share it out as follows:
 
 ==================  ============  =======================  =======================================
-level               share         at 0.63 V                path
+level               share         at 0.7 V (TT)            path
 ==================  ============  =======================  =======================================
-``esc_codec``       0.75%         4.7 mV                   M6 pins down to the M1 rails
-``chiffchaff_esc``  2.25%         14.2 mV                  bumps through M9 and M8 to the M6 pins
+``esc_codec``       0.75%         5.25 mV                  M6 pins down to the M1 rails
+``chiffchaff_esc``  2.25%         15.75 mV                 bumps through M9 and M8 to the M6 pins
 ==================  ============  =======================  =======================================
+
+The drop is analysed at the typical corner, 0.7 V, with the workload's power.
+The partition's M5 straps are 0.216 um wide every 5.4 um, so that the current
+of each 5.4 um band reaches an M6 pin within 5.4 um. It drops 0.67% (4.7 mV,
+run R14).
 
 The partition's path is short and dense, from its own M6 pins to the rails,
 while the top carries the current of all four partitions and the spine from the
