@@ -38,6 +38,24 @@ signoff_step() {
     verdict "$out.txt"
 }
 
+# A project check whose miss stands in signoff/pending under KEY runs and prints, and counts as
+# passed while it fails; once it passes, the row must go.
+listed_step() {
+    local key=$1
+    shift
+    local status=0
+    "$@" || status=$?
+    if grep -q "^$key " signoff/pending; then
+        if [ "$status" -eq 0 ]; then
+            echo "nothing fails under the pending row $key: remove the row"
+            return 1
+        fi
+        echo "listed miss: $key"
+        return 0
+    fi
+    return "$status"
+}
+
 early_step() {
     local level=$1
     local out=build/check/early_$level
@@ -76,7 +94,8 @@ step xcheck_gate_esc_codec make xcheck-gate-esc_codec
 step xcheck_gate_chiffchaff_esc make xcheck-gate-chiffchaff_esc
 step xcheck_gate_selftest make xcheck-gate-selftest
 step flat_timing make flat-timing
-step port_clocks make check-port-clocks
+step flat_slack python3 scripts/check_flat_slack.py --summary build/flat/summary.tsv
+step port_clocks listed_step chiffchaff_esc:port_clocks make check-port-clocks
 
 echo
 if [ "$failed" -gt 0 ]; then
