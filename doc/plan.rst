@@ -700,12 +700,25 @@ input register, one fan-out stage and the registered ready take 3. The top has
 partition's 4, at most 2 registers back for the credit init and the registered
 ``host_in_ready``, 11 in all.
 
+Freeze
+======
+
+The RTL is frozen at commit ``0152db8``. The last change before it took the
+reset and the port valids out of the channel ports' clock-gate enables, which
+had missed setup by 15.7 ps in the first routed sign-off (run R11). The
+partition outline (179.71 x 210.06 um) and the die (437.40 x 432.00 um) are
+frozen with it. Any later RTL change needs a reason from a report, a review
+or a failing test, and CI proves every final netlist equal to the RTL.
+
 Open points
 ===========
 
-* Every cell count, area and density above is an estimate until trial
-  synthesis and the first placement.
-* The spine is over its 30 um column at the first estimate. Its width, and with
-  it the die width, is fixed from the top's trial synthesis.
+* The counts, areas and densities of the first estimate above were replaced
+  by those of trial synthesis (run R01), the first placement (runs R02 and
+  R03) and the routed outline (runs R12 to R14).
+* The partition misses the 66% starting utilization and the 1.5:1 outline
+  (Partition outline at freeze).
+* The port budgets have not yet been set again from flat timing (run R25), so
+  the constraints are not frozen.
 * SRAM timing rests on typical-only models.
 * The SRAMs have no test logic of their own, and no memory BIST is planned.

@@ -169,3 +169,63 @@ beside this table.
      - 0
      - 37,556
      - scan strips counted in microns: 10,000 fewer cells, half the wire (``R14_partition_signed_off.rst``)
+   * - R20
+     - chiffchaff_esc
+     - global route (failed)
+     - +106.6 (placed)
+     - 0
+     - n/a
+     - 10,447
+     - n/a
+     - 185,390
+     - 40 um spine, spine cells spilled into the row channel (``R20_top_floorplan.rst``)
+   * - R21
+     - chiffchaff_esc
+     - global route
+     - +38.6
+     - 0
+     - +8.0
+     - 45 adjusted, none raw
+     - n/a
+     - 187,965
+     - scan strips counted in microns, chains grouped by clock gate (``R21_scan_strips.rst``)
+   * - R22
+     - chiffchaff_esc
+     - final (GDS merge stopped)
+     - +71.0
+     - 0
+     - +4.0
+     - 61 adjusted, none raw
+     - 0
+     - 188,957
+     - north pair on the M4 pitch, south pins clear of the straps (``R22_routed_top.rst``)
+   * - R23
+     - chiffchaff_esc
+     - GDS, between-layout sign-off
+     - +34.6
+     - 0
+     - +8.2
+     - 62 adjusted, none raw
+     - 0
+     - 188,957
+     - GDS merge in 5.5 minutes, second tall partition (``R23_top_on_new_partition.rst``)
+   * - R24
+     - chiffchaff_esc
+     - GDS, sign-off
+     - +36.6
+     - 0
+     - +7.8
+     - 78 adjusted, none raw
+     - 0
+     - 188,957
+     - the project's flow on R14's partition (``R24_top_routed_in_tree.rst``)
+   * - R25
+     - both, flat
+     - flat timing
+     - -38.7
+     - -384
+     - -18.9
+     - n/a
+     - n/a
+     - 188,957
+     - host ports against the flat mean arrival; every partition port met (``R25_flat_timing.rst``)

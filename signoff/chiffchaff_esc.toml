@@ -15,6 +15,11 @@ sdc = ["constraints/chiffchaff_esc_func.sdc"]
 name = "shift"
 sdc = ["constraints/chiffchaff_esc_shift.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the partition boundaries of each scan chain, transparent while the clock is low, so that a chain crossing into a partition's later clock branch holds its bit for half a cycle"
+
 [[macro]]
 name = "esc_codec"
 lef = "build/esc_codec/views/esc_codec.lef"
