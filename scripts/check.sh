@@ -95,7 +95,7 @@ step xcheck_gate_chiffchaff_esc make xcheck-gate-chiffchaff_esc
 step xcheck_gate_selftest make xcheck-gate-selftest
 step flat_timing make flat-timing
 step flat_slack python3 scripts/check_flat_slack.py --summary build/flat/summary.tsv
-step port_clocks listed_step chiffchaff_esc:port_clocks make check-port-clocks
+step port_clocks listed_step flat:port_clocks make check-port-clocks
 
 echo
 if [ "$failed" -gt 0 ]; then

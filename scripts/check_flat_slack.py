@@ -7,7 +7,7 @@ import os
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-KEY = "chiffchaff_esc:flat_slack"
+KEY = "flat:slack"
 
 
 def main():
