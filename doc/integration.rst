@@ -132,7 +132,8 @@ port           use
 
 Chain k runs through the spine and then through chain k of the four
 partitions, with lockup latches at the partition boundaries inside the block.
-A chain is about 7,800 flops long (estimate), about 78 us a load at 100 MHz.
+A chain is 9,091 flops long through four lockup latches (run R24), about
+91 us a load at 100 MHz.
 The clock gates open on ``scan_en``. Capture uses the functional timing. The
 SRAMs are not in the chains and have no BIST of their own.
 
@@ -151,23 +152,23 @@ straps, so the chip routes no signals over the block.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views into build/ from the last routed
-database of each level.
+``make final`` builds both levels to GDS, with the partitions merged into the
+top, and ``make views`` writes the partition's abstract and timing views from
+its routed database, one mode and corner a session.
 
 ========  ===============================  =====================================
-view      levels                           use
+view      levels                           where
 ========  ===============================  =====================================
-GDS       top, with the partitions merged  chip assembly
-LEF       top and partition                chip floorplan and routing
-Liberty   top and partition, per corner    chip timing (setup at SS, hold at SS
-                                           and FF)
-netlist   top and partition                chip simulation, equivalence, power
-SPEF      top and partition                flat timing across the hierarchy
-SDC       func and shift modes             port budgets and case analysis
+GDS       top, with the partitions merged  ``build/chiffchaff_esc/final/``
+LEF       partition                        ``build/esc_codec/views/``
+Liberty   partition, per mode and corner   ``build/esc_codec/views/``
+netlist   top and partition                ``build/LEVEL/final/``
+SPEF      top and partition                ``build/LEVEL/final/``
+SDC       func and shift modes             ``constraints/``
 ========  ===============================  =====================================
 
-The SRAM models are typical only, so every figure in the Liberty views that
-depends on an SRAM path at SS or FF is an estimate. The die is about 422 x 256
-um at the first outline, and the final size is given with the views. Until the
-design is signed off, the views come from the best routed database, and the
-README says what is still open.
+The top's own LEF and Liberty views for chip assembly are not built yet. The
+SRAM models are typical only, so every figure in the Liberty views that
+depends on an SRAM path at SS or FF is an estimate. The die is 437.40 x
+432.00 um and each partition 179.71 x 210.06 um (runs R14 and R24). The
+partition is signed off; the top's open items are listed in the README.
