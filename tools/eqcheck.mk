@@ -11,7 +11,7 @@ NETLIST_esc_codec ?= $(BUILD)/esc_codec/synth.v
 NETLIST_chiffchaff_esc ?= $(BUILD)/chiffchaff_esc/synth.v
 EQCHECK_SOURCES_esc_codec = $(sort $(wildcard rtl/esc_*.sv))
 EQCHECK_SOURCES_chiffchaff_esc = rtl/chiffchaff_esc.sv $(sort $(wildcard rtl/spine_*.sv)) $(EQCHECK_SOURCES_esc_codec)
-EQCHECK_BOXES_chiffchaff_esc = --blackbox esc_codec $(addprefix --lib ,$(SYNTH_EXTRA_chiffchaff_esc))
+EQCHECK_BOXES_chiffchaff_esc = --blackbox esc_codec $(addprefix --lib ,$(SYNTH_EXTRA_chiffchaff_esc)) --tie-box-input scan_in
 
 define eqcheck_rules
 eqcheck-$(1): $$(NETLIST_$(1))

@@ -58,6 +58,31 @@ def remove_outputs(text, top, ports):
     return opening + body + text[end:]
 
 
+def tie_box_inputs(text, boxes, ports):
+    """Ties the named input pins of every black-box instance to 0, as the RTL leaves them."""
+    tied = 0
+    for box in boxes:
+        for instance in re.finditer(r"^[ \t]*\\?%s[ \t]+\S+[ \t]*\(" % re.escape(box), text, re.M):
+            end = text.find(");", instance.end())
+            body = text[instance.end():end]
+            for port in ports:
+                start = body.find(".%s(" % port)
+                if start < 0:
+                    continue
+                depth, index = 0, start + len(port) + 1
+                while True:
+                    depth += {"(": 1, ")": -1}.get(body[index], 0)
+                    if depth == 0:
+                        break
+                    index += 1
+                connection = body[start + len(port) + 2:index].strip()
+                width = connection.count(",") + 1 if connection.startswith("{") else 1
+                body = body[:start] + ".%s(%d'b0" % (port, width) + body[index:]
+                tied += 1
+            text = text[:instance.end()] + body + text[end:]
+    return text, tied
+
+
 def remove_empty_instances(text):
     # Tap, fill and decap cells have no signal pins and no function.
     return re.subn(r"^[ \t]*[A-Za-z_][\w$]*[ \t]+\\?\S+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n", "", text, flags=re.M)
@@ -79,6 +104,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--template", help="job template, by default the level's own")
+    parser.add_argument("--tie-box-input", action="append", default=[],
+                        help="black-box input that the layout rewires and the RTL ties to 0")
     args = parser.parse_args()
 
     # WORK FOLDER
@@ -127,6 +154,14 @@ def main():
 
     # NETLIST WITHOUT SCAN OUTPUTS
     text, empty_instances = remove_empty_instances(netlist.read_text())
+    # The scan stitcher feeds each partition's scan inputs from the top's chains, where the RTL
+    # ties them to 0. With scan_en held at 0 they reach no register, and the shift tests check
+    # the chains, so the copy that is compared ties them back.
+    tied = 0
+    if args.tie_box_input:
+        text, tied = tie_box_inputs(text, args.blackbox, args.tie_box_input)
+        if tied == 0:
+            fail(f"no black-box pin {' '.join(args.tie_box_input)} found in the netlist")
     (inputs / "net.v").write_text(remove_outputs(text, args.top, SCAN_OUTPUTS))
 
     # HINTS
@@ -160,6 +195,8 @@ def main():
     lines = [f"netlist: {netlist}", f"exit: {code}", f"wall: {seconds:.0f} s"]
     if empty_instances:
         lines.append(f"instances without pins left out: {empty_instances}")
+    if tied:
+        lines.append(f"black-box inputs tied to 0 as in the RTL: {tied} ({' '.join(args.tie_box_input)})")
     report_file = out / "report.json"
     if report_file.is_file():
         report = json.loads(report_file.read_text())
