@@ -36,7 +36,7 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan place images views layout check-floorplan clean FORCE
+.PHONY: all synth floorplan place images views layout final check-floorplan clean FORCE
 all: place images
 
 # SYNTHESIS
@@ -109,6 +109,7 @@ route-$(1): $(BUILD)/$(1)/12_detail_route.odb
 final-$(1): $(BUILD)/$(1)/final/$(1).gds
 layout-$(1): $(BUILD)/$(1)/final/$(1).def
 layout: layout-$(1)
+final: final-$(1)
 final-image-$(1): doc/images/$(1).png
 floorplan: floorplan-$(1)
 place: place-$(1)

@@ -32,6 +32,16 @@ for cell in layout.each_cell():
 for path in words(gds):
     layout.read(path)
 
+# Two cells of one name are the same only with the same shapes on every layer: the router
+# names vias by their cuts, and the partition's and the top's vias of one name have different
+# metal, which put 4,003 M4 width markers into the merged top of R24.
+def shapes_of(cell):
+    found = []
+    for layer in layout.layer_indexes():
+        found.append(sorted(str(shape.polygon) for shape in cell.shapes(layer).each() if shape.polygon is not None))
+    return found
+
+
 # HARDENED BLOCKS
 # A block's GDS is read on its own and copied under the emptied block cell. Its standard cells
 # and vias that the top holds already, with the same shapes, are then taken from the top's copy.
@@ -56,7 +66,8 @@ for pair in words(blocks):
         base = re.sub(r"\$\d+$", "", copy.name)
         original = layout.cell(base) if base != copy.name else None
         if original is not None and original.cell_index() in before and \
-                original.bbox() == copy.bbox() and original.child_instances() == copy.child_instances():
+                original.bbox() == copy.bbox() and original.child_instances() == copy.child_instances() and \
+                shapes_of(original) == shapes_of(copy):
             replacement[copy.cell_index()] = original.cell_index()
     layout.start_changes()
     for inst in list(target.each_inst()):
@@ -81,6 +92,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(out)
+# The stream carries no dates, so an unchanged layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"[INFO] wrote {out} with {layout.cells()} cells")
 sys.exit(1 if errors else 0)

@@ -70,6 +70,9 @@ load_ff = 10
 # A staggered VDD and VSS bump array at 40 um pitch, each bump over one M9 strap of its net,
 # fed at three points along the strap under its 16 um pad
 [power]
+# Each partition's workload power from its own sign-off run (R14), which the top's run took
+# as 0 while no partition run had judged the streamed GDS
+macro_mw.esc_codec = 74.6
 sources.VDD = [
   ["M9", 14.0, 9.0], ["M9", 14.0, 15.0], ["M9", 14.0, 21.0],
   ["M9", 94.0, 9.0], ["M9", 94.0, 15.0], ["M9", 94.0, 21.0],
