@@ -229,3 +229,13 @@ beside this table.
      - n/a
      - 188,957
      - host ports against the flat mean arrival; every partition port met (``R25_flat_timing.rst``)
+   * - R26
+     - chiffchaff_esc
+     - sign-off
+     - +43.1
+     - 0
+     - +7.4
+     - n/a
+     - 4,003 (all in SRAMs)
+     - 188,957
+     - timing, clocks, LVS pass; IR 10.7% with the partitions' power, drc and equivalence listed (``R26_top_signoff.rst``)
