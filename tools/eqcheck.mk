@@ -1,11 +1,11 @@
 # EQUIVALENCE
-# make eqcheck-LEVEL proves the synthesized netlist against the RTL. Give NETLIST_LEVEL=path to
-# prove another netlist of that level, such as the routed one, and EQCHECK_OUT=folder to keep
+# make equivalence-LEVEL proves the synthesized netlist against the RTL. Give NETLIST_LEVEL=path to
+# prove another netlist of that level, such as the routed one, and EQUIVALENCE_OUT=folder to keep
 # its results apart.
 BUILD ?= build
 THREADS ?= 4
 EQCHECK_WALL ?= 3600
-EQCHECK_OUT ?= $(BUILD)/eq
+EQUIVALENCE_OUT ?= $(BUILD)/eq
 
 NETLIST_esc_codec ?= $(BUILD)/esc_codec/synth.v
 NETLIST_chiffchaff_esc ?= $(BUILD)/chiffchaff_esc/synth.v
@@ -14,11 +14,11 @@ EQCHECK_SOURCES_chiffchaff_esc = rtl/chiffchaff_esc.sv $(sort $(wildcard rtl/spi
 EQCHECK_BOXES_chiffchaff_esc = --blackbox esc_codec $(addprefix --lib ,$(SYNTH_EXTRA_chiffchaff_esc)) --tie-box-input scan_in
 
 define eqcheck_rules
-eqcheck-$(1): $$(NETLIST_$(1))
+equivalence-$(1): $$(NETLIST_$(1))
 	python3 tools/eqcheck/check.py $(1) $$(EQCHECK_SOURCES_$(1)) $$(EQCHECK_BOXES_$(1)) \
 		--netlist $$(NETLIST_$(1)) --hints $(BUILD)/$(1)/stages \
-		--out $(EQCHECK_OUT)/$(1) --threads $(THREADS) --wall $(EQCHECK_WALL)
+		--out $(EQUIVALENCE_OUT)/$(1) --threads $(THREADS) --wall $(EQCHECK_WALL)
 
-.PHONY: eqcheck-$(1)
+.PHONY: equivalence-$(1)
 endef
 $(foreach level,esc_codec chiffchaff_esc,$(eval $(call eqcheck_rules,$(level))))
