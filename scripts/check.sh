@@ -85,8 +85,8 @@ step utilization make check-utilization
 step slvt make check-slvt
 
 # ROUTED NETLISTS
-step eqcheck_esc_codec make eqcheck-esc_codec NETLIST_esc_codec=build/esc_codec/final/esc_codec.v EQCHECK_OUT=build/eq_final
-step eqcheck_chiffchaff_esc make eqcheck-chiffchaff_esc NETLIST_chiffchaff_esc=build/chiffchaff_esc/final/chiffchaff_esc.v EQCHECK_OUT=build/eq_final
+step equivalence_esc_codec make equivalence-esc_codec NETLIST_esc_codec=build/esc_codec/final/esc_codec.v EQUIVALENCE_OUT=build/eq_final
+step equivalence_chiffchaff_esc make equivalence-chiffchaff_esc NETLIST_chiffchaff_esc=build/chiffchaff_esc/final/chiffchaff_esc.v EQUIVALENCE_OUT=build/eq_final
 step scan_esc_codec make scan-esc_codec
 step scan_chiffchaff_esc make scan-chiffchaff_esc
 step scan_selftest make scan-selftest
