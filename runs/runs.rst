@@ -239,3 +239,13 @@ beside this table.
      - 4,003 (all in SRAMs)
      - 188,957
      - timing, clocks, LVS pass; IR 10.7% with the partitions' power, drc and equivalence listed (``R26_top_signoff.rst``)
+   * - R27
+     - esc_codec
+     - sign-off, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +8.0
+     - none over the real capacity
+     - 0
+     - 37,556
+     - R14's layout, its GDS streamed again without dates; the whole run passes on that file
