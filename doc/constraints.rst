@@ -114,6 +114,54 @@ ps), the skew to the receiving register, whose own hold time is about 0 ps.
 In the shift mode only the chains move, and every port gets 2,000 ps, a fifth
 of the period and far more than any path of the floorplan needs.
 
-The budgets are estimates until the first routed assembly. They are then set
-once from flat timing with extracted parasitics across both levels, and
+These budgets were estimates for the first routed assembly. They have since
+been set once from its flat timing, as the next section describes, and are
 frozen.
+
+Rebudget from flat timing
+-------------------------
+
+We timed the first routed assembly flat (run R25, both netlists and both
+SPEFs, SS and FF) and timed the routed partition alone with its own SDC at the
+same corners, at the same receiving pins. For every port bit the difference
+of the two slacks is the error of its budget, so the budget that the assembly
+really leaves is the old one corrected by that difference. For an input,
+``max = old max - (flat setup slack - own setup slack)`` and
+``min = old min + (flat hold slack - own hold slack)``; an output follows the
+same two rules. Setup is read at SS and hold at SS and FF. The worst bit over
+the four contexts sets each group, and the new budget adds 60 ps to the
+maximum and takes 20 ps off the minimum. The partition then closes every port
+with at least the flat slack less these margins, and the assembly keeps that
+much room for the top's later changes.
+
+``flow/port_slack_alone.tcl`` times the partition alone and
+``scripts/rebudget.py`` makes the table below (``make port-slack-alone``, then
+``python3 scripts/rebudget.py --setup-margin 60 --hold-margin 20``).
+
+=====================================  ======  ==============  ==============  ==============
+ports                                  dir     before, ps      measured, ps    frozen, ps
+=====================================  ======  ==============  ==============  ==============
+``rst_n``, ``ing_*``, ``egr_ready``    in      0 / 573         -19.6 / 95.2    -40 / 155
+``ing_ready``, ``egr_valid``           out     -30 / 585       58.0 / 634.3    18 / 695
+``ing_credit*``, ``egr_*`` data        out     -30 / 585       38.5 / 263.1    18 / 323
+``chan_*``                             in      0 / 642         -10.0 / 473.8   -30 / 534
+``chan_*``                             out     -30 / 655       -5.4 / 534.0    -26 / 594
+``scan_in``                            in      0 / 573         not set         0 / 573
+``scan_out``                           out     -30 / 585       not set         -30 / 585
+=====================================  ======  ==============  ==============  ==============
+
+Each pair is minimum / maximum delay outside the partition. The handshake
+outputs ``ing_ready`` and ``egr_valid`` reach the spine's flow control through
+longer logic than the data, so they have a group of their own, which keeps
+the data outputs' minimum. The input
+minimums are negative because the spine's registers at the boundary are
+clocked 70 to 90 ps before the partitions' port registers, and a channel
+input counts from the top's mean clock arrival, which lies as far before the
+partition's. Both skews now stand in the budgets, up to the 110 ps measured
+at the worst port, and the flat timing script checks that the assembly stays
+within 130 ps. The scan ports carry no data in the functional mode, where
+their paths run through the lockup latches and borrow time, so they keep
+their floorplan budgets there and are timed in the shift mode.
+
+The sign-off configuration of the partition holds the same figures under
+``[[timing.port]]``.

@@ -7,9 +7,9 @@ from flat_report import number, read_table
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# The partition budgets allow 30 ps of clock skew between the port registers of the two levels
-# (Timing constraints, Partition budgets).
-SKEW_BAR_PS = 30.0
+# The budgets set from flat timing hold the boundary skew measured then, 110 ps at most, with
+# 20 ps of hold margin (Timing constraints, Rebudget from flat timing).
+SKEW_BAR_PS = 130.0
 
 
 def main():

@@ -43,6 +43,16 @@ flat-timing-placed: $(BUILD)/chiffchaff_esc/$(PLACED_STAGE).odb
 	$(call layout,$(FLAT_PLACED_OUT)/write_netlist.tcl) > $(FLAT_PLACED_OUT)/write_netlist.log 2>&1
 	$(call flat_timing,$(FLAT_PLACED_OUT)/chiffchaff_esc.v,$(FLAT_PLACED_OUT)/none.spef,$(FLAT_PLACED_OUT),written from $<)
 
+# The routed partition alone with its own SDC, read at the same receiving pins as the flat run
+ALONE_OUT ?= $(BUILD)/flat/alone
+.PHONY: port-slack-alone
+port-slack-alone:
+	@mkdir -p $(ALONE_OUT)
+	PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) OUT=$(ALONE_OUT) \
+		$(call layout,flow/port_slack_alone.tcl) > $(ALONE_OUT)/port_slack_alone.log 2>&1 \
+		|| { tail -n 5 $(ALONE_OUT)/port_slack_alone.log; exit 1; }
+	@cat $(ALONE_OUT)/port_slack_alone.rpt
+
 # The before section of the budget history, from the flat report in FLAT_OUT
 budget-table:
 	python3 scripts/budget_table.py --report $(FLAT_OUT) --doc doc/budget_history.rst --section before

@@ -12,7 +12,7 @@ def test_skew_within_bar_passes(run_check, case):
 def test_skew_over_bar_fails(run_check, case):
     status, output = clocks(run_check, case, "clocks_skewed.tsv")
     assert status != 0
-    assert "FAIL u_codec1 egr_data: -42.0 ps" in output
+    assert "FAIL u_codec1 egr_data: -142.0 ps" in output
     assert output.rstrip().endswith("VERDICT FAIL")
 
 
