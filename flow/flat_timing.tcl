@@ -103,10 +103,42 @@ read_verilog $part_netlist
 link_design -hier chiffchaff_esc
 
 # CONSTRAINTS
-# The top's SDC is read with the tree built, so its port budgets count from the registers' mean
-# clock arrival over the whole flat design. Modes and scenes are made first, so that the SDC
-# finds every corner when it takes that mean.
+# The top's SDC is read with the tree built. Modes and scenes are made first, so that the SDC
+# finds every corner when it takes the mean clock arrival.
 set clock_tree_built 1
+
+# TOP PORT REFERENCE
+# The top's port budgets count from the mean clock arrival at the spine's registers, as in the
+# top's own sign-off, where the partitions are macros. Flat, the partitions' registers would
+# move that mean about 150 ps later, so after the SDC helper is sourced its mean is taken over
+# the spine's registers only.
+proc in_partition {pin} {
+    set name [get_full_name $pin]
+    foreach inst $::instances { if {[string match "$inst/*" $name]} { return 1 } }
+    return 0
+}
+proc spine_mean_arrival {clock} {
+    set gaps {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set spine [dict filter $pins script {pin time} { expr {![in_partition $pin]} }]
+        if {![dict size $spine]} continue
+        set mean [expr {[tcl::mathop::+ {*}[dict values $spine]] / [dict size $spine]}]
+        dict for {pin time} $spine { dict lappend gaps $pin [expr {abs($time - $mean)}] }
+    }
+    if {![dict size $gaps]} { return [list -clock $clock] }
+    set ranked [lmap {pin values} $gaps { list [tcl::mathfunc::max {*}$values] [get_full_name $pin] $pin }]
+    set ::top_reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+rename source source_file
+proc source {args} {
+    set result [uplevel 1 [list source_file {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+        if {[info commands ::clock_arrival::sinks] eq ""} { error "flat timing: the SDC helper has no clock_arrival::sinks" }
+        proc ::at_mean_arrival {clock} { spine_mean_arrival $clock }
+    }
+    return $result
+}
 foreach mode {func shift} { set_mode $mode }
 foreach scene $scenes {
     lassign $scene name mode corner
@@ -115,6 +147,8 @@ foreach scene $scenes {
 foreach mode {func shift} {
     read_sdc -mode $mode $top_sdc_dir/chiffchaff_esc_$mode.sdc
 }
+rename source {}
+rename source_file source
 foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -140,11 +174,10 @@ foreach pin [get_fanout -from $clock_port -pin_levels 1] {
 }
 lappend run_lines [list top_clock_loads $clock_loads "pins on the net of the clock port [get_full_name $clock_port]"]
 out "top_clock_loads  $clock_loads pins on the net of the clock port [get_full_name $clock_port]"
-set outside [at_mean_arrival $clock_name]
-if {[llength $outside] == 4} {
-    out "port delays      count from [get_full_name [lindex $outside end]], the register nearest the mean clock arrival (mode func)"
+if {[info exists top_reference_pin]} {
+    out "port delays      count from $top_reference_pin, the spine register nearest the spine's mean clock arrival"
 } else {
-    out "port delays      count from the clock edge, since no register has a propagated clock arrival"
+    out "port delays      count from the clock edge, since no spine register has a propagated clock arrival"
 }
 
 with_output_to_variable annotation { report_parasitic_annotation }
