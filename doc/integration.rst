@@ -141,8 +141,9 @@ Power
 =====
 
 There is one supply, VDD and VSS, with no power domains and no retention. The
-block's power pins are its M8 and M9 straps over the whole die, and the supply
-lands on a staggered VDD and VSS bump array on M9 at about 40 um pitch. The
+block's power pins are its M9 straps over the whole die, 1.6 um wide at
+5.374 um, and the supply lands on 110 bumps of 16 um, VDD and VSS alternating
+in 11 rows at 40 um and 10 columns at 45.144 um (plan, Power grid and IR drop). The
 static IR drop budget is 3% per rail from those bumps down, 2.25% in the top
 and 0.75% in the partitions, so the chip's own drop above the bumps is outside
 it. The SRAMs take 2.0 mW per 256x64 and 1.2 mW per 128x64 at full load,

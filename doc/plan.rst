@@ -580,10 +580,31 @@ Power grid and IR drop
 The partition has M1 and M2 rails and M5 and M6 straps, with the M6 straps as
 its power pins. The M5 straps cross the banks' M4 supply stripes, so every bank
 is fed along its whole length. The top has M1 and M2 rails in the spine and the
-edge strips, M5 and M6 straps there and in the row channel, and M8 and M9
-straps over the whole die, joined to the partitions' M6 pins. The supply is a
-staggered VDD and VSS bump array on M9 at about 40 um pitch, about 67 sites on
-the first outline (estimate).
+edge strips, and M5 and M6 straps there and in the row channel. Above them:
+
+- M7 straps of both nets, 0.544 um wide, run over the whole die in pairs at a
+  tenth of the 225.72 um between the two partition columns, midway between
+  the columns' centre lines. Seven more, alternating VDD and VSS at 0.64 um,
+  stand on each column's centre line. The sign-off drop analysis draws a
+  partition's whole current from its M6 pins at that line, and on the first
+  grid the nearest M7 strap was 9 to 13 um away along 0.288 um M6 pins.
+- M8 bands, 1.6 um wide and 1.1 um apart, VDD and VSS alternating every
+  2.7 um. The partitions' M6 pins come in VDD and VSS pairs every 10.8 um, and
+  the bands are placed so that a band of each net starts 0.55 um from the
+  middle of every pair, north and south row alike.
+- M9 straps, 1.6 um wide and 1.05 um apart, at 5.374 um, which divides the
+  column distance, so that a VDD strap lies over each column's centre line.
+
+M8 and M9 are power-only, and each covers about 59% of the die. The rule
+deck allows 2 um at most for one strap and wants 1 um between wide ones,
+which sets these widths and gaps.
+
+The supply comes in on a bump array of 16 um pads, 110 bumps in 11 rows at
+40 um and 10 columns at 45.144 um (a fifth of the column distance, so that
+two columns stand on the partitions' centre lines), VDD and VSS alternating
+like a chessboard. Each bump feeds the M9 straps of its net under its pad.
+``scripts/bump_sources.py`` writes these feed points into the top's sign-off
+configuration from the routed DEF, and CI checks that they match.
 
 The static IR drop limit is 3% per rail. Since the drops of the two levels add,
 we share it out as follows:

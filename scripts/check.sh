@@ -83,6 +83,7 @@ step routed_esc_codec python3 scripts/check_routed.py esc_codec
 step routed_chiffchaff_esc python3 scripts/check_routed.py chiffchaff_esc
 step utilization make check-utilization
 step slvt make check-slvt
+step bumps python3 scripts/bump_sources.py --check
 
 # ROUTED NETLISTS
 step equivalence_esc_codec make equivalence-esc_codec NETLIST_esc_codec=build/esc_codec/final/esc_codec.v EQUIVALENCE_OUT=build/eq_final
@@ -95,7 +96,7 @@ step xcheck_gate_chiffchaff_esc make xcheck-gate-chiffchaff_esc
 step xcheck_gate_selftest make xcheck-gate-selftest
 step flat_timing make flat-timing
 step flat_slack python3 scripts/check_flat_slack.py --summary build/flat/summary.tsv
-step port_clocks listed_step flat:port_clocks make check-port-clocks
+step port_clocks listed_step port_clocks make check-port-clocks
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,0 +1,33 @@
+VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 80000 ) ;
+COMPONENTS 2 ;
+    - u_left blk + FIXED ( 10000 0 ) N ;
+    - u_right blk + FIXED ( 60000 0 ) FN ;
+END COMPONENTS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M9 1600 + SHAPE STRIPE ( 13000 0 ) ( 13000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 23000 0 ) ( 23000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 33000 0 ) ( 33000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 43000 0 ) ( 43000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 53000 0 ) ( 53000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 63000 0 ) ( 63000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 73000 0 ) ( 73000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 83000 0 ) ( 83000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 93000 0 ) ( 93000 80000 )
+      NEW M8 1600 + SHAPE STRIPE ( 0 5000 ) ( 100000 5000 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M9 1600 + SHAPE STRIPE ( 17000 0 ) ( 17000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 27000 0 ) ( 27000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 37000 0 ) ( 37000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 47000 0 ) ( 47000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 57000 0 ) ( 57000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 67000 0 ) ( 67000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 77000 0 ) ( 77000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 87000 0 ) ( 87000 80000 )
+      NEW M9 1600 + SHAPE STRIPE ( 97000 0 ) ( 97000 80000 )
+      NEW M8 1600 + SHAPE STRIPE ( 0 5000 ) ( 100000 5000 ) ;
+END SPECIALNETS
+END DESIGN
