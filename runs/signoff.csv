@@ -15,15 +15,15 @@ chiffchaff_esc,timed_endpoints,82476
 chiffchaff_esc,wire_length_um,579009
 esc_codec,bench_dec_lane_rate,0.9939
 esc_codec,bench_enc_lane_rate,0.9941
-esc_codec,cell_area_um2,11762
+esc_codec,cell_area_um2,11874.5
 esc_codec,core_area_um2,37556.2
 esc_codec,die_area_um2,37750.3
 esc_codec,excepted_endpoints,0
 esc_codec,exceptions,2
-esc_codec,hold_slack_ns,0.008047
+esc_codec,hold_slack_ns,0.006894
 esc_codec,period_ns,0.952
-esc_codec,power_mw,74.59
-esc_codec,setup_slack_ns,0.02314
-esc_codec,synth_cells,71332
+esc_codec,power_mw,75.1348
+esc_codec,setup_slack_ns,0.010845
+esc_codec,synth_cells,71348
 esc_codec,timed_endpoints,54822
-esc_codec,wire_length_um,638479
+esc_codec,wire_length_um,665265

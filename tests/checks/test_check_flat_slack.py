@@ -15,7 +15,7 @@ def test_negative_slack_fails(run_check, case, tmp_path):
 
 def test_listed_miss_passes_and_stale_row_fails(run_check, case, tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("flat:slack   host ports\n")
+    pending.write_text("flat_slack   host ports\n")
     status, output = run_check("check_flat_slack.py", "--summary", case("flat_slack/failing.tsv"), "--pending", str(pending))
     assert status == 0, output
     status, output = run_check("check_flat_slack.py", "--summary", case("flat_slack/met.tsv"), "--pending", str(pending))
