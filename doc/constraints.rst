@@ -157,9 +157,12 @@ the data outputs' minimum. The input
 minimums are negative because the spine's registers at the boundary are
 clocked 70 to 90 ps before the partitions' port registers, and a channel
 input counts from the top's mean clock arrival, which lies as far before the
-partition's. Both skews now stand in the budgets, up to the 110 ps measured
-at the worst port, and the flat timing script checks that the assembly stays
-within 130 ps. The scan ports carry no data in the functional mode, where
+partition's. Both skews now stand in the budgets. Across the boundary the
+measured skew ran from 175.6 ps with the capture before the launch
+(``egr_valid``) to 110.3 ps with the capture after it (``scan_in``). The
+project's boundary clock check (``make check-port-clocks``) holds every later
+assembly within the setup margin beyond the first and the hold margin beyond
+the second, from -235 to +130 ps. The scan ports carry no data in the functional mode, where
 their paths run through the lockup latches and borrow time, so they keep
 their floorplan budgets there and are timed in the shift mode.
 

@@ -107,6 +107,19 @@ link_design -hier chiffchaff_esc
 # finds every corner when it takes the mean clock arrival.
 set clock_tree_built 1
 
+# PARASITICS FOR THE REFERENCE
+# Read once the scenes exist, since a file serves only the corners that are defined when it
+# is read: read before them, the SS and FF scenes kept bare wires inside the partitions, which
+# read 34 ps better setup and 40 ps worse hold there than the partition's own sign-off. They
+# are read before the SDC too, so that the register it takes as the mean clock arrival is
+# chosen with the wires' delays: chosen without, it lay 45 ps after the spine's mean at SS.
+proc read_parasitics {} {
+    if {[file exists $::top_spef]} { read_spef $::top_spef }
+    if {[file exists $::part_spef]} {
+        foreach inst $::instances { read_spef -path $inst $::part_spef }
+    }
+}
+
 # TOP PORT REFERENCE
 # The top's port budgets count from the mean clock arrival at the spine's registers, as in the
 # top's own sign-off, where the partitions are macros. Flat, the partitions' registers would
@@ -123,6 +136,7 @@ proc spine_mean_arrival {clock} {
         set spine [dict filter $pins script {pin time} { expr {![in_partition $pin]} }]
         if {![dict size $spine]} continue
         set mean [expr {[tcl::mathop::+ {*}[dict values $spine]] / [dict size $spine]}]
+        dict set ::top_reference_means $corner [list [dict size $spine] [dict size $pins] $mean]
         dict for {pin time} $spine { dict lappend gaps $pin [expr {abs($time - $mean)}] }
     }
     if {![dict size $gaps]} { return [list -clock $clock] }
@@ -144,6 +158,7 @@ foreach scene $scenes {
     lassign $scene name mode corner
     define_scene $name -mode $mode -liberty [concat [cell_libs $corner $vts] $sram_libs]
 }
+read_parasitics
 foreach mode {func shift} {
     read_sdc -mode $mode $top_sdc_dir/chiffchaff_esc_$mode.sdc
 }
@@ -155,13 +170,8 @@ foreach mode {func shift} {
 }
 
 # PARASITICS
-# Read once the scenes exist, since a file serves only the corners that are defined when it
-# is read: read before them, the SS and FF scenes kept bare wires inside the partitions, which
-# read 34 ps better setup and 40 ps worse hold there than the partition's own sign-off.
-if {[file exists $top_spef]} { read_spef $top_spef }
-if {[file exists $part_spef]} {
-    foreach inst $instances { read_spef -path $inst $part_spef }
-}
+# Read again after the SDC, whose port loads are timed wrongly until the files are read anew.
+read_parasitics
 
 set clock_name [get_name [lindex [all_clocks] 0]]
 set_mode func
@@ -176,6 +186,10 @@ lappend run_lines [list top_clock_loads $clock_loads "pins on the net of the clo
 out "top_clock_loads  $clock_loads pins on the net of the clock port [get_full_name $clock_port]"
 if {[info exists top_reference_pin]} {
     out "port delays      count from $top_reference_pin, the spine register nearest the spine's mean clock arrival"
+    dict for {corner values} $top_reference_means {
+        lassign $values spine all mean
+        out [format "                 %s: %d spine registers of %d, mean %.1f ps" $corner $spine $all $mean]
+    }
 } else {
     out "port delays      count from the clock edge, since no spine register has a propagated clock arrival"
 }
@@ -194,8 +208,9 @@ foreach scene $scenes {
     set tns [total_negative_slack -max -scene $name]
     set whs [worst_slack -min -scene $name]
     set ths [total_negative_slack -min -scene $name]
-    set setup_failures [llength [find_timing_paths -path_delay max -scenes $name -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-    set hold_failures [llength [find_timing_paths -path_delay min -scenes $name -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+    # A lockup latch that borrows shows a slack of exactly zero, which is met.
+    set setup_failures [llength [find_timing_paths -path_delay max -scenes $name -slack_max -0.005 -group_path_count 100000 -endpoint_path_count 1]]
+    set hold_failures [llength [find_timing_paths -path_delay min -scenes $name -slack_max -0.005 -group_path_count 100000 -endpoint_path_count 1]]
     out [format "%-9s %10.1f %12.1f %10.1f %12.1f %8d %8d" $name $wns $tns $whs $ths $setup_failures $hold_failures]
     lappend summary_rows [list $name [format %.2f $wns] [format %.2f $tns] [format %.2f $whs] [format %.2f $ths] $setup_failures $hold_failures]
     report_checks -path_delay max -scenes $name -group_path_count 20 -format end > $out_dir/paths_$name.rpt

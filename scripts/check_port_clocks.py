@@ -7,15 +7,19 @@ from flat_report import number, read_table
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# The budgets set from flat timing hold the boundary skew measured then, 110 ps at most, with
-# 20 ps of hold margin (Timing constraints, Rebudget from flat timing).
-SKEW_BAR_PS = 130.0
+# The budgets set from flat timing hold the boundary skew measured then, from -175.6 ps (capture
+# before launch) to +110.3 ps (capture after launch), with their 60 ps of setup margin on the
+# early side and 20 ps of hold margin on the late side (Timing constraints, Rebudget from flat
+# timing).
+EARLY_BAR_PS = 235.0
+LATE_BAR_PS = 130.0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Clock skew across the partition boundary, from flat timing.")
     parser.add_argument("--report", default=os.path.join(ROOT, "build/flat/port_clocks.tsv"))
-    parser.add_argument("--bar", type=float, default=SKEW_BAR_PS, help="largest skew in ps")
+    parser.add_argument("--early-bar", type=float, default=EARLY_BAR_PS, help="largest skew in ps with capture before launch")
+    parser.add_argument("--late-bar", type=float, default=LATE_BAR_PS, help="largest skew in ps with capture after launch")
     args = parser.parse_args()
 
     failures = 0
@@ -44,18 +48,27 @@ def main():
 
     measured = 0
     for (port, instance), entries in sorted(groups.items()):
-        worst = None
+        earliest = None
+        latest = None
         for scene, skews, row in entries:
             for skew in skews:
-                if skew is not None and (worst is None or abs(skew) > abs(worst[0])):
-                    worst = (skew, scene)
-        if worst is None:
+                if skew is None:
+                    continue
+                if earliest is None or skew < earliest[0]:
+                    earliest = (skew, scene)
+                if latest is None or skew > latest[0]:
+                    latest = (skew, scene)
+        if earliest is None:
             side = "top" if all(row["top_registers"] == "0" for _, _, row in entries) else "partition"
             print(f"INFO {instance} {port}: no register on the {side} side, no skew across the boundary")
             continue
         measured += 1
-        skew, scene = worst
-        item(abs(skew) <= args.bar, f"{instance} {port}: {skew:+.1f} ps at {scene} (at most {args.bar:.0f})")
+        skew, scene = earliest
+        if skew < 0:
+            item(-skew <= args.early_bar, f"{instance} {port}: {skew:+.1f} ps at {scene} (at least -{args.early_bar:.0f})")
+        skew, scene = latest
+        if skew >= 0 or earliest[0] >= 0:
+            item(skew <= args.late_bar, f"{instance} {port}: {skew:+.1f} ps at {scene} (at most +{args.late_bar:.0f})")
 
     item(measured > 0, f"{measured} port groups with registers on both sides")
     print(f"VERDICT {'PASS' if failures == 0 else 'FAIL'}")

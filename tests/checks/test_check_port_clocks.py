@@ -12,8 +12,14 @@ def test_skew_within_bar_passes(run_check, case):
 def test_skew_over_bar_fails(run_check, case):
     status, output = clocks(run_check, case, "clocks_skewed.tsv")
     assert status != 0
-    assert "FAIL u_codec1 egr_data: -142.0 ps" in output
+    assert "FAIL u_codec1 egr_data: -242.0 ps" in output
     assert output.rstrip().endswith("VERDICT FAIL")
+
+
+def test_late_capture_over_bar_fails(run_check, case):
+    status, output = clocks(run_check, case, "clocks_late.tsv")
+    assert status != 0
+    assert "FAIL u_codec0 ing_data: +140.0 ps at func_ss (at most +130)" in output
 
 
 def test_report_without_top_parasitics_fails(run_check, case):
