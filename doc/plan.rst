@@ -650,8 +650,10 @@ The host ports meet a register at the south edge, so their 447 ps cover only
 the pin's buffer and wire. A channel's 522 ps are split between the top (die
 pin, strip buffer and about 20 um of wire) and the partition (pin to port
 register). That split, and the budgets of the partition's stream ports, are
-derived in the constraints note from the floorplan estimates. They are
-rebudgeted once from flat timing of the first routed assembly and then frozen.
+derived in the constraints note from the floorplan estimates. They were
+rebudgeted once from flat timing of the first routed assembly (run R25) and
+are frozen since commit ``848fd67`` (Timing constraints, Rebudget from flat
+timing).
 
 Lane loop timing
 ----------------
@@ -728,8 +730,10 @@ The RTL is frozen at commit ``0152db8``. The last change before it took the
 reset and the port valids out of the channel ports' clock-gate enables, which
 had missed setup by 15.7 ps in the first routed sign-off (run R11). The
 partition outline (179.71 x 210.06 um) and the die (437.40 x 432.00 um) are
-frozen with it. Any later RTL change needs a reason from a report, a review
-or a failing test, and CI proves every final netlist equal to the RTL.
+frozen with it. The constraint set is frozen at commit ``848fd67``, after the
+one rebudget from flat timing. Any later RTL change needs a reason from a
+report, a review or a failing test, and CI proves every final netlist equal
+to the RTL.
 
 Open points
 ===========
@@ -739,7 +743,5 @@ Open points
   R03) and the routed outline (runs R12 to R14).
 * The partition misses the 66% starting utilization and the 1.5:1 outline
   (Partition outline at freeze).
-* The port budgets have not yet been set again from flat timing (run R25), so
-  the constraints are not frozen.
 * SRAM timing rests on typical-only models.
 * The SRAMs have no test logic of their own, and no memory BIST is planned.
