@@ -1,18 +1,18 @@
 name,figure,value
 chiffchaff_esc,bench_dec_lane_rate,0.9944
 chiffchaff_esc,bench_enc_lane_rate,0.9951
-chiffchaff_esc,cell_area_um2,10102.1
+chiffchaff_esc,cell_area_um2,10269.9
 chiffchaff_esc,core_area_um2,188957
 chiffchaff_esc,die_area_um2,188957
 chiffchaff_esc,excepted_endpoints,0
 chiffchaff_esc,exceptions,2
-chiffchaff_esc,hold_slack_ns,0.007383
+chiffchaff_esc,hold_slack_ns,0.007552
 chiffchaff_esc,period_ns,0.952
-chiffchaff_esc,power_mw,9.93578
-chiffchaff_esc,setup_slack_ns,0.043065
-chiffchaff_esc,synth_cells,33480
+chiffchaff_esc,power_mw,310.272
+chiffchaff_esc,setup_slack_ns,0.014703
+chiffchaff_esc,synth_cells,33412
 chiffchaff_esc,timed_endpoints,82476
-chiffchaff_esc,wire_length_um,579009
+chiffchaff_esc,wire_length_um,585617
 esc_codec,bench_dec_lane_rate,0.9939
 esc_codec,bench_enc_lane_rate,0.9941
 esc_codec,cell_area_um2,11874.5
