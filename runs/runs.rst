@@ -249,3 +249,43 @@ beside this table.
      - 0
      - 37,556
      - R14's layout, its GDS streamed again without dates; the whole run passes on that file
+   * - R28
+     - esc_codec
+     - sign-off, SIGNOFF PASS
+     - +10.8
+     - 0
+     - +6.9
+     - none over the real capacity
+     - 0
+     - 37,556
+     - rebuilt on the budgets frozen from flat timing; 85,872 cells routed (``R28_partition_rebudget.rst``)
+   * - R29
+     - chiffchaff_esc
+     - power and IR drop only
+     - +6.8
+     - 0
+     - +7.5
+     - none over the real capacity
+     - 1 (router)
+     - 188,957
+     - trial of the new grid above M6: VDD 1.23%, VSS 6.88% while the cluster's VSS straps were dropped (``R29_top_grid_trial.rst``)
+   * - R30
+     - chiffchaff_esc
+     - sign-off, open on tool rows only
+     - +14.7
+     - 0
+     - +7.6
+     - none over the real capacity
+     - 4,071 (all in SRAMs)
+     - 188,957
+     - new grid: IR 1.24% against 2.25%; drc, equiv, rtl and mutants listed as limits of the check (``R30_top_new_grid.rst``)
+   * - R31
+     - both, flat
+     - flat timing
+     - -0.0 (latches); +10.6 at registers
+     - 0
+     - +1.3
+     - n/a
+     - n/a
+     - n/a
+     - the "after" of the budget history; every scene and context meets (``R31_flat_after.rst``)
