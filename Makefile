@@ -156,7 +156,21 @@ $(VIEW_FILES) &: $(VIEW_SOURCE) flow/abstract.tcl flow/common.tcl flow/platform.
 			> $(BUILD)/esc_codec/logs/views_$${view/:/_}.log 2>&1; \
 	done
 
-views: $(VIEW_FILES)
+# TOP VIEWS
+# The top's own hand-off views for chip integration, from the routed top with the partitions'
+# views, one mode and corner a session, at the corners at which the top is timed.
+TOP_VIEWS := $(BUILD)/chiffchaff_esc/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/chiffchaff_esc.lef $(TOP_VIEWS)/chiffchaff_esc_slow.lib $(TOP_VIEWS)/chiffchaff_esc_fast.lib \
+	$(TOP_VIEWS)/chiffchaff_esc_shift_slow.lib $(TOP_VIEWS)/chiffchaff_esc_shift_fast.lib
+$(TOP_VIEW_FILES) &: $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.odb flow/abstract.tcl flow/common.tcl flow/platform.tcl \
+		flow/chiffchaff_esc/config.tcl $(call SDC,chiffchaff_esc) $(VIEW_FILES)
+	@mkdir -p $(TOP_VIEWS)
+	for view in func:SS func:FF shift:SS shift:FF; do \
+		LEVEL=chiffchaff_esc STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$< $(call layout,flow/abstract.tcl) \
+			> $(BUILD)/chiffchaff_esc/logs/views_$${view/:/_}.log 2>&1; \
+	done
+
+views: $(VIEW_FILES) $(TOP_VIEW_FILES)
 
 # CHECKS
 # The floorplan check runs on both placed levels, and once on a partition whose banks all stand

@@ -154,22 +154,24 @@ Hand-off views
 ==============
 
 ``make final`` builds both levels to GDS, with the partitions merged into the
-top, and ``make views`` writes the partition's abstract and timing views from
-its routed database, one mode and corner a session.
+top, and ``make views`` writes the abstract and timing views of the partition
+and of the top from their routed databases, one mode and corner a session.
+The top's Liberty views are written with the partitions' views inside, at
+SS and FF, the corners at which the top is timed.
 
 ========  ===============================  =====================================
 view      levels                           where
 ========  ===============================  =====================================
 GDS       top, with the partitions merged  ``build/chiffchaff_esc/final/``
-LEF       partition                        ``build/esc_codec/views/``
-Liberty   partition, per mode and corner   ``build/esc_codec/views/``
+LEF       top and partition                ``build/LEVEL/views/``
+Liberty   top and partition, per mode and  ``build/LEVEL/views/``
+          corner
 netlist   top and partition                ``build/LEVEL/final/``
 SPEF      top and partition                ``build/LEVEL/final/``
 SDC       func and shift modes             ``constraints/``
 ========  ===============================  =====================================
 
-The top's own LEF and Liberty views for chip assembly are not built yet. The
-SRAM models are typical only, so every figure in the Liberty views that
+The SRAM models are typical only, so every figure in the Liberty views that
 depends on an SRAM path at SS or FF is an estimate. The die is 437.40 x
-432.00 um and each partition 179.71 x 210.06 um (runs R14 and R24). The
+432.00 um and each partition 179.71 x 210.06 um (runs R28 and R30). The
 partition is signed off; the top's open items are listed in the README.
