@@ -289,3 +289,13 @@ beside this table.
      - n/a
      - n/a
      - the "after" of the budget history; every scene and context meets (``R31_flat_after.rst``)
+   * - R32
+     - chiffchaff_esc
+     - sign-off, SIGNOFF OPEN
+     - +14.7
+     - 0
+     - +7.6
+     - none over the real capacity
+     - 4,071 (all in SRAMs)
+     - 188,957
+     - R30's layout with the partitions' scan inputs held at 0; 27 checks pass, drc and mutants listed (``R32_top_signoff_open.rst``)
