@@ -40,3 +40,7 @@ min = 0.99
 [[goal]]
 figure = "bench_dec_lane_rate"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"        # four 66% partitions, the spine, 12 um channels and edge strips (about 475 x 274 um)
+max = 135000

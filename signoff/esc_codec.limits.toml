@@ -32,3 +32,7 @@ min = 0.99
 [[goal]]
 figure = "bench_dec_lane_rate"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"        # outline at the 66% starting utilization of the frozen RTL (about 196 x 131 um)
+max = 26000
