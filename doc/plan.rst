@@ -117,8 +117,11 @@ Clock gates
 Clock gates are ICG cells behind one wrapper, with the test enable on
 ``scan_en``. Each lane, each table register file and each port register group
 (``ing``, ``egr``, every ``chan_tx`` and every ``chan_rx``) has its own gate,
-28 per partition at LANES = 8. While reset is asserted every gate is enabled,
-to avoid a gated flop missing its synchronous reset.
+28 per partition at LANES = 8. While reset is asserted every gate in front of
+registers with a reset is enabled, to avoid a gated flop missing its
+synchronous reset. The channel ports' gates clock only data registers, which
+have no reset, and the ports' valid flags sit outside them, so reset is not in
+those enables (run R11).
 
 Data flow in one partition
 ==========================
@@ -353,9 +356,8 @@ Floorplan
 Partition outline
 -----------------
 
-The outline is a rectangle of about 1.5:1. It is fixed at RTL freeze from trial
-synthesis, so that standard cells (scan flops and taps included) plus macros
-fill 66% of the core::
+The outline is a rectangle of about 1.5:1, sized so that standard cells (scan
+flops and taps included) plus macros fill 66% of the core::
 
   A_core = (N x a + 8 x A_256 + A_128) / 0.66,   W = sqrt(1.5 A_core),   H = A_core / W
 
@@ -373,113 +375,104 @@ cells and macros                                       14,264
 core at 66%                                            21,612
 ====================================  ===============  ======
 
-That gives 180 x 120 um. The height is rounded to an even number of 0.27 um
-rows, 444 rows or 119.88 um, so that both outline edges end on the same rail
-and the top's rows line up with every instance. The trial-synthesis figures
-replace the first two lines of the table, and the outline follows from the
-formula.
+The floorplan stage applies the formula to the synthesized netlist, with every
+flop counted at the size of its scan twin and the taps of the planned rows.
+The height is rounded to an even number of 0.27 um rows, so that both core
+edges end on the same rail and the top's rows line up with every instance, and
+the width is rounded to the site so that the area holds. The core stands two
+rows (0.54 um) inside the north and south die edges, because a rail on the die
+edge got a via to the M5 straps at one place only, and those rails dropped six
+times more than the rest in the first routed sign-off (run R11).
+
+==================  ================  ==================
+figure              first estimate    revised floorplan
+==================  ================  ==================
+core                180 x 119.88 um   195.37 x 130.68 um
+die                 180 x 119.88 um   195.37 x 131.76 um
+rows                444               484
+target utilization  66%               66%
+width over height   1.5               1.495
+==================  ================  ==================
+
+The revised figures are those of run R33, the first floorplan of the revised
+scripts, which routed and passed sign-off. The core is about that of the 66%
+outline of runs R03 and R04 (195.32 x 130.68 um), whose bank rows all stood in
+the west half.
 
 Partition outline at freeze
 ---------------------------
 
-The 66% outline placed and met timing (run R03), but it did not route. Global
-routing overflowed by 151,030 tracks (run R04), and the overflow lay in one
-column at the east end of the bank rows. Every bus between the west half
-(banks, ingress, egress and the table store) and the lanes crosses that line,
-and the bank rows block M1 to M4 there, so only the middle band's height and
-the M6 tracks over the banks carry it. About 4,100 nets needed about 3,100
-tracks at 52% and an aspect of 1.3 (run R05). A square core of the same area
-still left 24,000 tracks of overflow in that column (run R06), and a denser or
-routability-driven placement did not help (runs R07 and R08).
+The outline is frozen at 195.37 x 131.76 um (core 195.37 x 130.68 um), the
+66% outline of the revised floorplan, which routed and passed sign-off in run
+R33. The outline first frozen with the RTL was a 45% one, 179.71 x 210.06 um
+(core 179.71 x 208.98 um) with both bank rows in the west half and a 121 um
+middle band. The partition was routed and signed off on it (runs R10 to R14
+and R28), and the top was built around it (runs R20 to R23 and R30). Its flow
+stays in the history at commit ``5c4ea3e``.
 
-We therefore grow the middle band instead of the width. The outline that we
-freeze is sized at 45% and an aspect of 0.86 (width over height), which keeps
-both bank rows in the west half and gives the middle band 121 um. It routes
-with no overflow on the real capacity and no router violation (runs R10 and
-R12):
-
-=====================================  ================  ================
-figure                                 first estimate    at freeze (R12)
-=====================================  ================  ================
-core                                   180 x 119.88 um   179.71 x 208.98 um
-die                                    180 x 119.88 um   179.71 x 210.06 um
-rows                                   444               774
-utilization at the floorplan           66%               44.9%
-utilization after routing (cells)      n/a               48.7% before fill
-middle band height                     32 um             121 um
-=====================================  ================  ================
-
-Two requirements are left unmet by this choice, and we list them as open: the
-66% starting utilization, and the outline of about 1.5:1 with a short edge
-facing the spine. The spine-side and channel edges are the long edges now,
-which gives both pin groups more room than the plan needed. A 1.5:1 outline
-with a 121 um middle band would take about 65,000 um2 a partition, against
-37,500 um2 here, so we keep the taller outline for the smaller die.
-
-The core stands two rows (0.54 um) inside the north and south die edges. A
-rail on the die edge got a via to the M5 straps at one place only, and those
-rails dropped six times more than the rest in the first routed sign-off (run
-R11). The bank rows sit on the core's edges, rounded inward to the 48 nm M4
-track grid so that the router reaches their pins.
+We leave it because every bus between the west half and the lanes had to cross
+one column at the bank rows' east end, which at 66% overflowed by 151,030
+tracks (run R04) and at 52% still by 92,084, with 4,093 nets asking for 3,110
+tracks (run R05), while even at 45% the router counted 22% of the die as
+crowded there, 4,695 tracks over the adjusted capacity (run R09). The 45%
+outline routes only because of its tall band, and it misses the 66% starting
+utilization and the 1.5:1 outline, so the revised floorplan splits each
+direction's banks between the two ends of its half, and the crossing with them.
 
 Partition placement
 -------------------
 
-The partition is described in its R0 view, with the spine to the west.
+The partition is described in its R0 view, with the spine to the west (x = 0).
 
+* Each direction has four fakeram_256x64 banks, 16.72 x 42.0 um, with all
+  pins on the master's west edge, on M4. They stand in facing pairs: the
+  western bank is mirrored (MY) and the eastern one stays R0, so both pin edges
+  face a 10 um pin channel between them.
 * The encode banks run along the north edge and the decode banks along the
-  south edge, in the west half, flush with the edges. The banks' pins are on
-  one short side, on M4, so each pair faces each other (MY, then R0) across a
-  10 um pin channel.
-* The pin channels and a 2 um halo round every bank are placement blockages
-  with no rows, kept for routing. The hold buffers of the SRAM inputs are
-  placed at the channel mouths, in the middle band.
-* The table bank sits at the east end of the north bank row, behind a pin
-  channel of its own, with its pins to the west (run R07). In the middle band
-  it closed a quarter of the band's east side, which every bus between the
-  west half and the lanes must cross. Ingress, egress, the bank arbiters and
-  the table-store control fill the band.
-* Encoder lanes fill the north half east of the banks, decoder lanes the south
-  half. Each table register file sits at the centroid of its lanes.
-* The packer, unpacker and channel port registers run along the east edge.
+  south edge. Banks 0 and 1 of each direction are the pair at the spine end
+  (x = 0 to 43.44 um), banks 2 and 3 the pair at the channel end (x = 151.93 to
+  195.37 um). The rows are rounded inward to the 48 nm M4 track grid so that
+  the router reaches their pins (run R09).
+* Each pair with its pin channel and a 2 um halo is one full placement
+  blockage with no rows, kept for routing. The hold buffers of the SRAM inputs
+  are placed at the channel mouths, in the middle band.
+* The table bank (fakeram7_128x64, 16.72 x 21.6 um) is mirrored so that its
+  pins face east, and sits on the north edge just east of the spine-end encode
+  pair (x = 47.44 to 64.16 um). Only the two halos lie between them, since the
+  pair's outer edge has no pins. It and its halo are a blockage too.
+* Lane i uses bank i mod 4. The lanes of banks 0 and 1 (lanes 0, 1, 4 and 5)
+  fill each half toward the spine end and those of banks 2 and 3 (lanes 2, 3,
+  6 and 7) toward the channel end, encoder lanes in the north half and decoder
+  lanes in the south half.
+* Each table register file sits at the centre of its eight lanes, at x about
+  98 um, so that its rows reach the nearest and the farthest lane alike.
+* Ingress, egress and the table-store control sit at the spine end of the
+  middle band, the packer, the unpacker and the channel port registers at the
+  channel end. Each bank's control starts at its pair's channel mouth.
+
+Global placement starts every unit in a seed box at these places, and the
+crossing budget below uses the same boxes.
 
 The 10 um pin channel holds the 278 signal pins of a facing pair (139 a bank).
-Wires leave the pins on M4 and turn south to the mouth on M3 and M5. At 36 nm
-(M3) and 48 nm (M5) pitch the channel has 277 + 208 = 485 vertical tracks, so
-the pair uses 57% of them before straps.
+Wires leave the pins on M4 and turn to the mouth on M3 and M5. At 36 nm (M3)
+and 48 nm (M5) pitch the channel has 277 + 208 = 485 vertical tracks, so the
+pair uses 57% of them before straps.
 
-The sizes along the bank rows:
+The sizes across the core:
 
-=======================================  ================================  ===============
-item                                     derivation                        size
-=======================================  ================================  ===============
-facing pair                              16.72 + 10 + 16.72                43.44 um
-bank row, flush at the west edge         43.44 + 2 x 2 + 43.44 + 2         92.88 um
-bank row depth, flush at the north edge  42.0 + 2                          44.0 um
-middle band height                       120 - 2 x 44                      32.0 um
-table bank with halos                    (16.72 + 4) x (21.6 + 4)          20.72 x 25.6 um
-east column                              packer, unpacker, port registers  8.0 um
-lane region, each half                   (180 - 92.88 - 8) x 60            4,747 um2
-=======================================  ================================  ===============
+=============================  ================================  ===============
+item                           derivation                        size
+=============================  ================================  ===============
+facing pair                    16.72 + 10 + 16.72                43.44 um
+pair with its halo             43.44 + 2                         45.44 um
+bank row depth with its halo   42.0 + 2                          44.0 um
+middle band height             130.68 - 2 x 44.0                 42.68 um
+lane region width              195.37 - 2 x 45.44                104.49 um
+table bank with halos          (16.72 + 4) x (21.6 + 4)          20.72 x 25.6 um
+=============================  ================================  ===============
 
-With the table bank at the end of the north row, that row was 113.6 um long,
-the encoder lanes came to 80 to 97% and the middle band to 15%. The table bank
-is therefore placed in the band. The densities at the first estimate, with
-cells at the partition's average area of 0.1325 um2:
-
-==========================================  =============  ============  ============  =========
-region                                      cells          cell um2      region um2    density
-==========================================  =============  ============  ============  =========
-encoder lanes and table register file       25,500         3,380         4,747         71%
-decoder lanes and table register file       25,500         3,380         4,747         71%
-middle band less the table bank             6,500          862           2,442         35%
-east column                                 5,000          663           960           69%
-==========================================  =============  ============  ============  =========
-
-All four rows of the table are estimates. The middle band is left light on
-purpose, because it also takes the hold buffers and the 64-bit buses between
-the banks, the lanes and the stream pins. Over the placeable area, 12,896 um2,
-the cells come to 64%.
+The rounding of the bank rows to the M4 grid takes up to one pitch off each
+side of the middle band.
 
 Partition pins
 --------------
@@ -487,19 +480,206 @@ Partition pins
 Signals route on M2 to M6, and the pins are on M4. Pins on M6 at the edges
 landed beside the M6 supply straps, where the router found no way in (run R10).
 
-============  ====================================================  ====  ========================
+============  ====================================================  ====  ====================================
 edge (R0)     pins, north to south                                  pins  place
-============  ====================================================  ====  ========================
-west          ``ing_*``, ``clk``, ``rst_n``, ``scan_*``, ``egr_*``  157   middle band, 121 um
-east          ``chan_tx0``, ``chan_rx0`` and so on to ``chan_rx3``  288   whole edge, 26 um a port
+============  ====================================================  ====  ====================================
+west          ``ing_*``, ``clk``, ``rst_n``, ``scan_*``, ``egr_*``  157   middle band, a third each, 42.68 um
+east          ``chan_tx0``, ``chan_rx0`` and so on to ``chan_rx3``  288   middle band, an eighth a port
 north, south  none                                                  0
-============  ====================================================  ====  ========================
+============  ====================================================  ====  ====================================
 
-The west pins stay within the middle band, since the bank rows block M4 at the
-west edge, and they sit next to ingress and egress. The east order is the LDPC
-engines' order. In the MY instances the east edge faces west and the order
-north to south is unchanged, so every channel runs straight across the strip
-to its die pins.
+The bank pairs block M4 beside both short edges, so the pins stay within the
+middle band (y = 44.54 to 87.22 um). On the west edge ingress faces the encode
+banks to the north and egress the decode banks to the south, with the clock,
+reset and scan pins between them. The east order is the LDPC engines' order,
+and in the MY instances the order north to south is unchanged.
+
+Crossing budget
+---------------
+
+The crossing budget holds the wires that must cross the main lines of the
+floorplan against the router's tracks there, before any layout run. Every cell
+of the synthesized netlist takes the region of its unit (the seed boxes above,
+each bank pair at its pin channel and the table bank at its pin edge), and the
+cells that synthesis left at the top of the netlist take their driver's region.
+Ports take their third or eighth of the band on their edge. A net crosses a cut
+when its pins lie on both sides, and it counts one track.
+
+The cuts are the east side of the spine-end pairs (x = 43.44 um), the line
+through the table register files (x = 97.69 um), the west side of the
+channel-end pairs (x = 151.93 um) and the midline between the halves
+(y = 65.88 um). The supply of a cut is its tracks in the crossing direction,
+M2, M4 and M6 for the vertical cuts and M3 and M5 for the midline, at the
+kit's track pitches:
+
+* M2 has seven tracks a row, and one of them lies on the row's rail.
+* Each VDD and VSS strap pair takes every track that would come within the
+  minimum spacing of it, 12 tracks per pair on M5 (0.216 um every 5.4 um) and
+  on M6 (0.288 um every 10.8 um), and 8 per pair of the SRAM grid's M5 (0.120 um
+  every 4.32 um) over the banks.
+* The router's layer adjustment of 0.20 comes off what is left.
+* The banks block M1 to M4 over their footprints, so M2 and M4 cross the pair
+  cuts only over 46.68 of their 130.68 um.
+
+The tables below are generated by ``scripts/crossing_budget.py`` from the
+synthesized netlist. They are regenerated with::
+
+  python3 scripts/crossing_budget.py --netlist build/esc_codec/synth.v > build/crossing_budget.rst
+
+and the output replaces everything from the generated-by comment down to the
+sentence naming the tightest cut.
+
+.. Generated by scripts/crossing_budget.py from build/esc_codec/synth.v.
+
+Tracks across each cut on M2 to M6, less the straps' share and the router's
+adjustment of 0.20. M2 to M4 lose the length that runs over the banks.
+
+============================  =============  ===============  =====  =========  ======  ======  ==========  ======
+cut                           position (um)  over banks (um)  layer  open (um)  tracks  straps  adjustment  supply
+============================  =============  ===============  =====  =========  ======  ======  ==========  ======
+spine-end pairs, east side    x = 43.44      84.00            M2     46.68      1210    173     207         830
+                                                              M4     46.68      973     0       195         778
+                                                              M6     130.68     2042    145     379         1517
+                                                              all                                           3125
+table register files          x = 97.69      0.00             M2     130.68     3388    484     581         2323
+                                                              M4     130.68     2722    0       544         2178
+                                                              M6     130.68     2042    145     379         1517
+                                                              all                                           6019
+channel-end pairs, west side  x = 151.93     84.00            M2     46.68      1210    173     207         830
+                                                              M4     46.68      973     0       195         778
+                                                              M6     130.68     2042    145     379         1517
+                                                              all                                           3125
+midline between the halves    y = 65.88      0.00             M3     195.37     5427    0       1085        4342
+                                                              M5     195.37     4070    434     727         2909
+                                                              all                                           7250
+============================  =============  ===============  =====  =========  ======  ======  ==========  ======
+
+============================  =============  ======  ======  ===
+cut                           nets crossing  supply  margin  use
+============================  =============  ======  ======  ===
+spine-end pairs, east side    962            3,125   2,163   31%
+table register files          2,350          6,019   3,669   39%
+channel-end pairs, west side  817            3,125   2,308   26%
+midline between the halves    307            7,250   6,943   4%
+============================  =============  ======  ======  ===
+
+Buses across the cut at the spine-end pairs, east side (x = 43.44 um), widest
+first:
+
+=================================  ====  =====================  =====================================================
+bus                                nets  from                   to
+=================================  ====  =====================  =====================================================
+``u_decoder.gen_lane[1] logic``    72    u_decoder.gen_lane[1]  gen_dec_bank[1]
+``u_decoder.gen_lane[0] logic``    70    u_decoder.gen_lane[0]  gen_dec_bank[0]
+``u_decoder.gen_lane[4] logic``    69    u_decoder.gen_lane[4]  gen_dec_bank[0]
+``u_decoder.gen_lane[5] logic``    69    u_decoder.gen_lane[5]  gen_dec_bank[1]
+``gen_dec_bank[2].u_bank.rd_out``  64    gen_dec_bank[2]        u_egress
+``gen_dec_bank[3].u_bank.rd_out``  64    gen_dec_bank[3]        u_egress
+``gen_enc_bank[0].u_bank.rd_out``  64    gen_enc_bank[0]        u_encoder.gen_lane[0,4]
+``gen_enc_bank[1].u_bank.rd_out``  64    gen_enc_bank[1]        u_encoder.gen_lane[1,5]
+``u_table_store.read_data``        59    u_table_store          u_dec_table, u_egress, u_enc_table
+``u_ing_port.head_data``           36    u_ing_port             gen_enc_bank[0-3], u_egress, u_table_store
+``u_decoder.slot_errors``          32    u_decoder              u_egress
+``u_decoder.slot_tag``             32    u_decoder              u_egress
+``u_ing_port.head_data``           24    u_ing_port             gen_enc_bank[0-3], u_egress, u_ingress, u_table_store
+``u_ingress.queue_tag``            16    u_ingress              u_packer
+132 narrower buses                 227
+all                                962
+=================================  ====  =====================  =====================================================
+
+Buses across the cut at the table register files (x = 97.69 um), widest first:
+
+=================================  ====  ===============  =====================================================
+bus                                nets  from             to
+=================================  ====  ===============  =====================================================
+``u_dec_table.rows``               945   u_dec_table      u_decoder.gen_lane[0-7]
+``u_enc_table.rows``               945   u_enc_table      u_encoder.gen_lane[0-7]
+``gen_dec_bank[2].u_bank.rd_out``  64    gen_dec_bank[2]  u_egress
+``gen_dec_bank[3].u_bank.rd_out``  64    gen_dec_bank[3]  u_egress
+``u_dec_table.rows``               63    u_decoder        u_decoder.gen_lane[0-7]
+``u_enc_table.rows``               63    u_encoder        u_encoder.gen_lane[0-7]
+``u_ing_port.head_data``           36    u_ing_port       gen_enc_bank[0-3], u_egress, u_table_store
+``u_ing_port.head_data``           24    u_ing_port       gen_enc_bank[0-3], u_egress, u_ingress, u_table_store
+``u_ingress.queue_tag``            16    u_ingress        u_packer
+80 narrower buses                  130
+all                                2350
+=================================  ====  ===============  =====================================================
+
+Buses across the cut at the channel-end pairs, west side (x = 151.93 um),
+widest first:
+
+=================================  ====  =====================  =====================================================
+bus                                nets  from                   to
+=================================  ====  =====================  =====================================================
+``u_decoder.gen_lane[2] logic``    71    u_decoder.gen_lane[2]  gen_dec_bank[2]
+``u_decoder.gen_lane[3] logic``    70    u_decoder.gen_lane[3]  gen_dec_bank[3]
+``u_decoder.gen_lane[7] logic``    70    u_decoder.gen_lane[7]  gen_dec_bank[3]
+``u_decoder.gen_lane[6] logic``    69    u_decoder.gen_lane[6]  gen_dec_bank[2]
+``gen_dec_bank[2].u_bank.rd_out``  64    gen_dec_bank[2]        u_egress
+``gen_dec_bank[3].u_bank.rd_out``  64    gen_dec_bank[3]        u_egress
+``gen_enc_bank[2].u_bank.rd_out``  64    gen_enc_bank[2]        u_encoder.gen_lane[2,6]
+``gen_enc_bank[3].u_bank.rd_out``  64    gen_enc_bank[3]        u_encoder.gen_lane[3,7]
+``u_ing_port.head_data``           36    u_ing_port             gen_enc_bank[0-3], u_egress, u_table_store
+``u_ing_port.head_data``           24    u_ing_port             gen_enc_bank[0-3], u_egress, u_ingress, u_table_store
+``u_unpacker.queue_entry``         18    u_unpacker             u_decoder
+``u_ingress.queue_tag``            16    u_ingress              u_packer
+``u_dec_table.checksum``           8     u_dec_table            u_unpacker
+``u_enc_table.checksum``           8     u_enc_table            u_packer
+100 narrower buses                 171
+all                                817
+=================================  ====  =====================  =====================================================
+
+Buses across the cut at the midline between the halves (y = 65.88 um), widest
+first:
+
+===================================  ====  ==============  =====================================================
+bus                                  nets  from            to
+===================================  ====  ==============  =====================================================
+``u_table_store.read_data``          59    u_table_store   u_dec_table, u_egress, u_enc_table
+``u_ing_port.head_data``             36    u_ing_port      gen_enc_bank[0-3], u_egress, u_table_store
+``u_packer.head_data``               36    u_packer        gen_tx_port[0-3]
+``gen_rx_port[0].u_port.head_data``  33    gen_rx_port[0]  u_unpacker
+``gen_rx_port[1].u_port.head_data``  33    gen_rx_port[1]  u_unpacker
+``u_ing_port.head_data``             24    u_ing_port      gen_enc_bank[0-3], u_egress, u_ingress, u_table_store
+``u_packer.head_data``               9     u_packer        gen_tx_port[1-2]
+``u_table_store logic``              8     u_table_store   u_dec_table, u_enc_table
+41 narrower buses                    69
+all                                  307
+===================================  ====  ==============  =====================================================
+
+The tightest cut is the one at the table register files: 2,350 nets against
+6,019 tracks (39%), a margin of 3,669 tracks.
+
+At 66% on the 195.37 x 130.68 um core, the line through the table register
+files is therefore the tightest cut, with 3,669 tracks to spare and 39% of its
+supply in use. Nearly all of its demand is the rows of the two register files
+(945 + 63 nets each, 2,016 in all), which fan out from the centre of the core
+to all eight lanes of their direction. The pair cuts have fewer tracks to
+spare, 2,163 at the spine end and 2,308 at the channel end, but use only 31%
+and 26% of their supply. About half of that supply is M6 over the banks, which
+reaches the band and the pin channels only through M5. The widest buses there
+are the decoder lanes' writes to their banks and the read data of the far
+decode banks, which egress takes back to the spine end. The midline carries
+307 nets (4%), since only the table store's read data, the ingress port's data
+and the channel port registers reach across it.
+
+The count is a lower bound on the demand. It leaves out:
+
+* the wiring inside a region that a cut passes through or touches, that is the
+  table register files and the encoder and decoder control on the line through
+  the register files, and ingress, egress, the reset and the decoder lanes at
+  the midline;
+* the scan chains, which are stitched after the first global placement, the
+  clock tree, which counts here as one net, and the hold buffers;
+* detours, since every net takes the straight way across.
+
+The global route of run R33 checked the budget against the router. It had no
+overflow after five passes, with 40% of M4 and 34% of M6 in use. Its tightest
+place (105% of what detailed routing can fill, 0.2% of the die over 100%) lies
+just east of the spine-end pairs, at the mouth where the ingress write bus, the
+egress read data and the near lanes' bank buses meet, not on the table line:
+the count above leaves out the wiring that a region holds inside itself, and
+the table rows' trunks run inside the lane regions (design review, case 20).
 
 Top outline
 -----------
@@ -538,23 +718,28 @@ trial synthesis, and 422 um stands until then.
 Top outline at freeze
 ---------------------
 
-The taller partition sets the top's outline (runs R20 to R23):
+The partition sets the top's outline. These are the figures of the top built
+around the 66% partition (runs R34 to R37):
 
 ============  ==================================================  ========
 item          derivation                                          um
 ============  ==================================================  ========
-edge strips   tapped rows for the channel port buffers            16
-spine column  its cells at about 66%; at 40 um they spilled       46.01
-              into the row channel (run R20)
-die width     16 + 179.71 + 46.01 + 179.71 + 16                   437.40
-row channel   plain channel, under the 12 um maximum              11.88
-die height    two partitions, the channel and the margins         432.00
+edge strips   tapped rows for the channel port buffers            16.20
+spine column  its cells at 52%; at 66% they spilled into the      63.07
+              row channel (run R35)
+die width     16.20 + 195.37 + 63.07 + 195.37 + 16.20             485.89
+row channel   plain channel, a whole number of M8 pitches         8.64
+              between the rows (run R34)
+die height    two partitions and the channel                      272.16
 ============  ==================================================  ========
 
-The north pair stands a whole number of M4 pitches above the die's south
-edge, so that the top's M4 tracks meet the partitions' pins (run R22). The
-row channel outside the spine carries soft placement blockages, so that the
-spine's cells stay in its column.
+The die is 132,241 um2, against the goal of at most 135,000 um2. The north
+pair stands 140.40 um above the die's south edge, 26 pitches of the M8 bands
+and a whole number of M4 and M6 pitches, so that the top's tracks meet the
+partitions' pins and both rows' supply pins meet the bands at the same phase.
+The row channel outside the spine is a full placement blockage without rows,
+kept for routing. The 45% partition had given a die of 437.40 x 432.00 um
+(run R30).
 
 Top pins
 --------
@@ -578,13 +763,16 @@ Power grid and IR drop
 ======================
 
 The partition has M1 and M2 rails and M5 and M6 straps, with the M6 straps as
-its power pins. The M5 straps cross the banks' M4 supply stripes, so every bank
-is fed along its whole length. The top has M1 and M2 rails in the spine and the
-edge strips, and M5 and M6 straps there and in the row channel. Above them:
+its power pins. The core's M5 straps are 0.216 um wide every 5.4 um and stop at
+the SRAM grid's halo. Over the banks the SRAM grid's own M5 straps, 0.120 um
+wide every 4.32 um, cross the banks' M4 supply stripes, so every bank is fed
+along its whole length. The top has M1 and M2 rails in the spine and the
+edge strips, and M5 and M6 straps there and in the row channel. Above them
+(figures of run R37):
 
 - M7 straps of both nets, 0.544 um wide, run over the whole die in pairs at a
-  tenth of the 225.72 um between the two partition columns, midway between
-  the columns' centre lines. Seven more, alternating VDD and VSS at 0.64 um,
+  tenth of the 258.44 um between the two partition columns (25.844 um),
+  midway between the columns' centre lines. Seven more, alternating VDD and VSS at 0.64 um,
   stand on each column's centre line. The sign-off drop analysis draws a
   partition's whole current from its M6 pins at that line, and on the first
   grid the nearest M7 strap was 9 to 13 um away along 0.288 um M6 pins.
@@ -592,15 +780,15 @@ edge strips, and M5 and M6 straps there and in the row channel. Above them:
   2.7 um. The partitions' M6 pins come in VDD and VSS pairs every 10.8 um, and
   the bands are placed so that a band of each net starts 0.55 um from the
   middle of every pair, north and south row alike.
-- M9 straps, 1.6 um wide and 1.05 um apart, at 5.374 um, which divides the
+- M9 straps, 1.6 um wide and 1.05 um apart, at 5.384 um, which divides the
   column distance, so that a VDD strap lies over each column's centre line.
 
 M8 and M9 are power-only, and each covers about 59% of the die. The rule
 deck allows 2 um at most for one strap and wants 1 um between wide ones,
 which sets these widths and gaps.
 
-The supply comes in on a bump array of 16 um pads, 110 bumps in 11 rows at
-40 um and 10 columns at 45.144 um (a fifth of the column distance, so that
+The supply comes in on a bump array of 16 um pads, 70 bumps in 7 rows at
+40 um and 10 columns at 51.689 um (a fifth of the column distance, so that
 two columns stand on the partitions' centre lines), VDD and VSS alternating
 like a chessboard. Each bump feeds the M9 straps of its net under its pad.
 ``scripts/bump_sources.py`` writes these feed points into the top's sign-off
@@ -618,8 +806,8 @@ level               share         at 0.7 V (TT)            path
 
 The drop is analysed at the typical corner, 0.7 V, with the workload's power.
 The partition's M5 straps are 0.216 um wide every 5.4 um, so that the current
-of each 5.4 um band reaches an M6 pin within 5.4 um. It drops 0.67% (4.7 mV,
-run R14).
+of each 5.4 um band reaches an M6 pin within 5.4 um. On the 45% outline it
+drops 0.67% (4.7 mV, runs R14 and R28).
 
 The partition's path is short and dense, from its own M6 pins to the rails,
 while the top carries the current of all four partitions and the spine from the
@@ -729,8 +917,11 @@ Freeze
 The RTL is frozen at commit ``0152db8``. The last change before it took the
 reset and the port valids out of the channel ports' clock-gate enables, which
 had missed setup by 15.7 ps in the first routed sign-off (run R11). The
-partition outline (179.71 x 210.06 um) and the die (437.40 x 432.00 um) are
-frozen with it. The constraint set is frozen at commit ``848fd67``, after the
+partition outline was first frozen with it at the 45% outline of runs R28
+and R30 (179.71 x 210.06 um, die 437.40 x 432.00 um). The revised floorplan
+(Floorplan) replaced that outline with the 66% one, 195.37 x 131.76 um, and
+the die followed at 485.89 x 272.16 um (runs R33 and R37). The netlist did not
+change. The constraint set is frozen at commit ``848fd67``, after the
 one rebudget from flat timing. Any later RTL change needs a reason from a
 report, a review or a failing test, and CI proves every final netlist equal
 to the RTL.
@@ -741,7 +932,7 @@ Open points
 * The counts, areas and densities of the first estimate above were replaced
   by those of trial synthesis (run R01), the first placement (runs R02 and
   R03) and the routed outline (runs R12 to R14).
-* The partition misses the 66% starting utilization and the 1.5:1 outline
-  (Partition outline at freeze).
+* The crossing budget counts a lower bound of the demand (Crossing budget).
+  The global route of run R33 is the check that it holds.
 * SRAM timing rests on typical-only models.
 * The SRAMs have no test logic of their own, and no memory BIST is planned.
