@@ -189,3 +189,129 @@ Plan
      - medium
      - The SEG_READ header has an error bit, set for any of the three.
      - ``esc_codec_tb +test=flags``, ``chiffchaff_esc_tb +test=flags``
+
+Floorplan revision
+==================
+
+The first routed partitions showed that both bank rows in the west half made
+one wall across the partition (runs R04 to R09). The revised floorplan
+(Floorplan, Partition placement) was reviewed twice against the requirements
+and the plan alone. The first review of its first draft gave case 18, and the
+second review of the plan as revised gave cases 19 to 29. Where a case rests on
+an estimate, the run in the last column measured it on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - The first draft spread each direction's banks along its edge, one
+       beside each pair of lanes. Every one of the 1,008 table row nets of a
+       direction then crossed every inner bank column, where a bank blocks M1
+       to M4 over 44 of the half's 65 um, and the rows, the ingress write bus
+       and the symbols needed about 1,110 of the 1,466 east-west tracks left
+       there.
+     - high
+     - The banks of a direction stand at the two ends of its half, one facing
+       pair at the spine end and one at the channel end, the lanes between
+       them and the table register file at their centre, so no row net
+       crosses a bank.
+     - Crossing budget in the plan; global route of run R33 (no overflow)
+   * - 19
+     - The partition's IR drop was not estimated again for the smaller
+       outline. The same current in 25,531 instead of 37,556 um2 of core,
+       with 12 M6 strap pairs instead of 19, scales the logic's share of the
+       45% outline's 4.7 mV to 5.8 to 6.4 mV in all, over the 5.25 mV share.
+     - high
+     - No change. The scaling takes half of the drop for the logic. Measured
+       on the revised grid the drop is 4.5 mV (0.64%), within the share.
+     - Sign-off ``ir`` of run R33
+   * - 20
+     - The crossing budget counts each table row net once at one cut, but a
+       row net reaching eight lanes takes about 157 um of horizontal trunk,
+       about half the horizontal capacity of a half's lane region. The
+       binding line is near x = 124 um, with 2,400 to 2,600 nets (40 to 43%),
+       and 64% at the table line without M2.
+     - high
+     - The budget now says that it counts crossings only, as a lower bound.
+       A global route of the revised floorplan was run before detailed
+       routing: no overflow after five passes (6,660 tracks on the first
+       routes), 40% of M4 and 34% of M6 in use. The RTL keeps its row fan-out.
+     - Global route of run R33
+   * - 21
+     - The paths between the far banks and the spine end have no timing
+       budget: the far decode banks' read data runs 130 to 215 um to egress,
+       with about 640 ps left after the SRAM's clock-to-output.
+     - medium
+     - No change. Both directions meet at SS with the routed wires.
+     - Sign-off ``slack`` of run R33 (worst path +23.1 ps, at a channel port)
+   * - 22
+     - The lockstep stall and the lanes' clock-gate enables cross the whole
+       lane region, 104 um or more, within one cycle, with no budget. A
+       clock-gate enable missed setup once before (run R11).
+     - medium
+     - No change. Every clock-gate check meets at SS.
+     - Sign-off ``slack`` of run R33
+   * - 23
+     - The top's row channel of 11.88 um puts the north partitions at a
+       different phase of the M8 bands than the south ones, so their supply
+       pin pairs miss the bands.
+     - medium
+     - The north pair stands a whole number of M8 pitches above the south
+       pair, which makes the row channel 8.64 um (32 rows).
+     - The grid check of the top's power stage, which stopped run R34 at
+       11.88 um
+   * - 24
+     - The top's grid, bumps and spine came from the old die: the M7 and M9
+       pitches from the 225.72 um between the partition columns, and eleven
+       bump rows from a die 432 um high.
+     - medium
+     - The top's floorplan, grid and bump map are derived from the placed
+       partitions by query, and were derived again on the new outline.
+     - Top sign-off ``ir`` of the final top run
+   * - 25
+     - The revised outline reopens a frozen outline, with no route for
+       locking it again, and no check that the frozen port budgets still hold
+       in all four contexts with the new pin positions.
+     - medium
+     - The locked limits hold the 66% outline as die-area goals. The
+       constraint set of commit ``848fd67`` stays unchanged, and flat timing
+       is run on the final layouts in all four contexts.
+     - Sign-off ``goals`` at both levels; flat timing of the final layouts
+   * - 26
+     - The plan says every clock gate is enabled during reset, but reset was
+       taken out of the channel ports' gate enables (run R11), so their
+       registers could miss the synchronous reset.
+     - medium
+     - No change to the RTL. The channel ports' gates clock only data
+       registers, which have no reset, and the valid flags sit outside them.
+       The plan now says so.
+     - Four-state reset simulation (``make xcheck``), benches' reset tests
+   * - 27
+     - The 66% leaves out the hold buffers at the SRAM inputs and the table
+       row repeaters, about 440 um2, so the placed design is at 67.7% or more.
+     - low
+     - No change. The 66% is the starting utilization of the netlist with its
+       scan twins and taps, as the requirements give it. Routed, the
+       partition is at 69.5%.
+     - ``make check-floorplan`` (65.9% at the floorplan); sign-off
+       ``placement`` of run R33
+   * - 28
+     - The far pair's stream pins are about 240 to 270 um from the spine's
+       south end, longer than the plan's 190 um hop.
+     - low
+     - No change. The revised die is 272 um high. The hop meets at SS, and
+       the spine latency is the same for all four instances.
+     - Top sign-off ``slack``; ``tests/spine_latency_tb.sv``
+   * - 29
+     - The plan described the M5 over the banks two ways, as the core's
+       0.216 um straps and as the SRAM grid's 0.120 um straps.
+     - low
+     - Over the banks only the SRAM grid's 0.120 um straps at 4.32 um run.
+       The core's straps stop at the grid's halo. The plan now says so.
+     - Sign-off ``grid`` of run R33
