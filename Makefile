@@ -121,7 +121,8 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(PLACED_STAGE).def flow/image.tcl flow/$(
 		> $(BUILD)/$(1)/logs/image.log 2>&1
 
 # The final stage writes these. The recipe makes make read their dates again afterwards.
-$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef: \
+		$(BUILD)/$(1)/$(FINAL_STAGE).odb
 	@test -f $$@
 
 # Stream of the routed DEF with the kit's cells, the SRAMs as empty cells since the kit has no
@@ -149,10 +150,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # early top.
 VIEWS_FROM ?= routed
 VIEW_SOURCE := $(if $(filter placed,$(VIEWS_FROM)),$(BUILD)/esc_codec/$(PLACED_STAGE).odb,$(BUILD)/esc_codec/final/esc_codec.odb)
-$(VIEW_FILES) &: $(VIEW_SOURCE) flow/abstract.tcl flow/common.tcl flow/platform.tcl flow/esc_codec/config.tcl $(call SDC,esc_codec)
+VIEW_SCRIPTS := flow/abstract.tcl flow/common.tcl flow/platform.tcl flow/scan.tcl tools/hooks.tcl
+
+$(BUILD)/esc_codec/views.inputs: FORCE $(VIEW_SOURCE)
+	$(call stamp,$(VIEW_SOURCE) $(VIEW_SCRIPTS) flow/esc_codec/config.tcl $(call SDC,esc_codec))
+
+$(VIEW_FILES) &: $(BUILD)/esc_codec/views.inputs
 	@mkdir -p $(VIEWS)
 	for view in func:SS func:TT func:FF shift:SS shift:FF; do \
-		LEVEL=esc_codec STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$< $(call layout,flow/abstract.tcl) \
+		LEVEL=esc_codec STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$(VIEW_SOURCE) $(call layout,flow/abstract.tcl) \
 			> $(BUILD)/esc_codec/logs/views_$${view/:/_}.log 2>&1; \
 	done
 
@@ -162,15 +168,48 @@ $(VIEW_FILES) &: $(VIEW_SOURCE) flow/abstract.tcl flow/common.tcl flow/platform.
 TOP_VIEWS := $(BUILD)/chiffchaff_esc/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/chiffchaff_esc.lef $(TOP_VIEWS)/chiffchaff_esc_slow.lib $(TOP_VIEWS)/chiffchaff_esc_fast.lib \
 	$(TOP_VIEWS)/chiffchaff_esc_shift_slow.lib $(TOP_VIEWS)/chiffchaff_esc_shift_fast.lib
-$(TOP_VIEW_FILES) &: $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.odb flow/abstract.tcl flow/common.tcl flow/platform.tcl \
-		flow/chiffchaff_esc/config.tcl $(call SDC,chiffchaff_esc) $(VIEW_FILES)
+TOP_VIEW_SOURCE := $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.odb
+
+$(BUILD)/chiffchaff_esc/views.inputs: FORCE $(TOP_VIEW_SOURCE) $(VIEW_FILES)
+	$(call stamp,$(TOP_VIEW_SOURCE) $(VIEW_FILES) $(VIEW_SCRIPTS) flow/chiffchaff_esc/config.tcl $(call SDC,chiffchaff_esc))
+
+$(TOP_VIEW_FILES) &: $(BUILD)/chiffchaff_esc/views.inputs
 	@mkdir -p $(TOP_VIEWS)
 	for view in func:SS func:FF shift:SS shift:FF; do \
-		LEVEL=chiffchaff_esc STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$< $(call layout,flow/abstract.tcl) \
+		LEVEL=chiffchaff_esc STAGE=views MODE=$${view%:*} CORNER=$${view#*:} INPUT=$(TOP_VIEW_SOURCE) $(call layout,flow/abstract.tcl) \
 			> $(BUILD)/chiffchaff_esc/logs/views_$${view/:/_}.log 2>&1; \
 	done
 
-views: $(VIEW_FILES) $(TOP_VIEW_FILES)
+# HAND-OFF SET
+# Each level's views folder also holds the GDS, netlist and SPEF of its final stage, linked
+# from final/, and a copy of the frozen SDC of each mode. The kit's extraction rules have one
+# corner, so the one SPEF serves every timing corner.
+HANDOFF_esc_codec := $(VIEW_FILES)
+HANDOFF_chiffchaff_esc := $(TOP_VIEW_FILES)
+
+define handoff_rules
+HANDOFF_$(1) += $(addprefix $(BUILD)/$(1)/views/$(1),.gds .v .spef _func.sdc _shift.sdc)
+
+$(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/views/%: $(BUILD)/$(1)/final/%
+	@mkdir -p $$(@D)
+	ln -sfn ../final/$$(@F) $$@
+
+$(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_shift.sdc: $(BUILD)/$(1)/views/%: constraints/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+views-$(1): $$(HANDOFF_$(1))
+.PHONY: views-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# make views takes every final database as it stands (-o), so that it never starts a layout
+# stage; views-LEVEL builds what its views need. The final files and the view stamps must not
+# be intermediate, or make looks through them to the layout stages all the same.
+FINAL_FILES := $(sort $(VIEW_SOURCE) $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final/$(level),.odb .def .gds .v .spef)))
+.NOTINTERMEDIATE: $(BUILD)/esc_codec/views.inputs $(BUILD)/chiffchaff_esc/views.inputs $(FINAL_FILES)
+views:
+	$(MAKE) --no-print-directory $(addprefix -o ,$(FINAL_FILES)) $(addprefix views-,$(LEVELS))
 
 # CHECKS
 # The floorplan check runs on both placed levels, and once on a partition whose banks all stand
@@ -188,6 +227,52 @@ include scripts/checks.mk
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# SIGN-OFF
+# make signoff rebuilds every level to GDS with its views, the partition first, judges each
+# level by a whole run of the sign-off command, one at a time, and then runs flat timing and
+# the project's own checks. It ends with each level's verdict and one line for the own checks,
+# and fails unless every level is PASS or OPEN and every own check passed. RECORD=1 writes the
+# runs' figures to runs/signoff.csv.
+# The runs stay in build/signoff/LEVEL, because the top's levels check reads the partition's
+# run there, and check-ir-split reads both.
+SIGNOFF_LOGS := $(BUILD)/signoff/release
+SIGNOFF_CHECKS := flat-timing own-checks check-views check-floorplan scan-esc_codec scan-chiffchaff_esc
+
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) final-esc_codec views-esc_codec final-chiffchaff_esc views-chiffchaff_esc
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+			2>&1 | tee $(SIGNOFF_LOGS)/$$level.txt || true; \
+	done
+	mkdir -p $(SIGNOFF_LOGS); \
+	for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+			echo "PASS $$check" | tee -a $(SIGNOFF_LOGS)/checks.txt; \
+		else \
+			tail -n 20 $(SIGNOFF_LOGS)/$$check.log; \
+			echo "FAIL $$check ($(SIGNOFF_LOGS)/$$check.log)" | tee -a $(SIGNOFF_LOGS)/checks.txt; \
+		fi; \
+	done
+	@echo
+	@status=0; \
+	for level in $(LEVELS); do \
+		line=$$(tail -n 1 $(SIGNOFF_LOGS)/$$level.txt 2>/dev/null || true); \
+		echo "$$level: $${line:-no verdict}"; \
+		case "$$line" in "SIGNOFF PASS "*|"SIGNOFF OPEN "*) ;; *) status=1 ;; esac; \
+	done; \
+	passed=$$(grep -c "^PASS " $(SIGNOFF_LOGS)/checks.txt 2>/dev/null || true); \
+	if [ "$$passed" = "$(words $(SIGNOFF_CHECKS))" ]; then \
+		echo "own checks: PASS, $$passed of $(words $(SIGNOFF_CHECKS)) ($(SIGNOFF_CHECKS))"; \
+	else \
+		echo "own checks: FAIL, $${passed:-0} of $(words $(SIGNOFF_CHECKS)) passed:$$(sed -n 's/^FAIL \([^ ]*\).*/ \1/p' $(SIGNOFF_LOGS)/checks.txt 2>/dev/null | tr -d '\n')"; \
+		status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: signoff
 
 # LANDING CHECKS
 .PHONY: check

@@ -22,7 +22,8 @@ set skew_modes {func}
 file mkdir $out_dir
 
 # Tables of an earlier run are removed first, so that a failed run leaves none to be read.
-foreach name {flat_timing.rpt summary.tsv ports.tsv port_bits.tsv port_clock_bits.tsv port_clocks.tsv insertion.tsv internal.tsv} {
+foreach name {flat_timing.rpt summary.tsv ports.tsv port_bits.tsv port_clock_bits.tsv port_clocks.tsv insertion.tsv internal.tsv
+        port_arcs.tsv} {
     file delete $out_dir/$name
 }
 
@@ -659,3 +660,120 @@ if {$clock_limit eq ""} {
     }
 }
 close $report
+
+# PORT ARCS
+# Times at the partition's clock pin and port pins, against which its timing views are checked.
+# The views carry neither derates nor clock uncertainty, because the top applies both to them,
+# so both are taken off here, once every table above is written.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_timing_derate
+    set_clock_uncertainty 0 [all_clocks]
+}
+
+# Early and late times of both transitions, for the clock edges given
+proc edge_times {command pin scene edges} {
+    with_output_to_variable text { $command -scene $scene -digits 3 $pin }
+    set early {}
+    set late {}
+    foreach line [split $text \n] {
+        if {![regexp {^\((\S+) ([\^v])\)} [string trim $line] -> clock edge]} continue
+        if {$clock ne $::clock_name || $edge ni $edges} continue
+        foreach {all low high} [regexp -all -inline {[rf] (\S+):(\S+)} $line] {
+            if {[string is double -strict $low]} { lappend early $low }
+            if {[string is double -strict $high]} { lappend late $high }
+        }
+    }
+    list $early $late
+}
+
+proc pin_slew {pin scene edges} {
+    with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
+    set values {}
+    foreach {all edge low high} [regexp -all -inline {([\^v]) (\S+):(\S+)} $text] {
+        if {$edge in $edges && [string is double -strict $high]} { lappend values $high }
+    }
+    max_of $values
+}
+
+# Pin and total capacitance of a pin's net
+proc net_loads {pin scene} {
+    with_output_to_variable text { report_net -scene $scene -digits 3 $pin }
+    set loads {}
+    foreach kind {Pin Total} {
+        if {![regexp "$kind capacitance: (\[0-9.\]+)(?:-(\[0-9.\]+))?" $text -> low high]} { return {"" ""} }
+        lappend loads [expr {$kind eq "Pin" || $high eq "" ? $low : $high}]
+    }
+    return $loads
+}
+
+# A hierarchical pin has no timing of its own: the driver of its net stands on one side of it
+# and the first cells across it on the other. An input that nothing drives has neither.
+proc net_driver {pin} {
+    foreach item [get_fanin -to $pin -pin_levels 1] {
+        if {[top_port $item] ? [get_property $item direction] eq "input" : [get_property $item direction] eq "output"} {
+            return $item
+        }
+    }
+    return ""
+}
+
+proc across {pin inst} {
+    set inward [expr {[get_property $pin direction] eq "input"}]
+    lmap load [get_fanout -from $pin -pin_levels 1] {
+        if {[inside $load $inst] == $inward && [load_pin $load]} { set load } else continue
+    }
+}
+
+proc number_or_dash {value format} { expr {$value eq "" ? "-" : [format $format $value]} }
+
+set clock_port_name [lindex $clock_ports 0]
+set arc_rows {}
+foreach scene $scenes {
+    lassign $scene name mode
+    set_mode $mode
+    set period [get_property [lindex [all_clocks] 0] period]
+    foreach inst $instances {
+        set clock_pin [get_pins $inst/$clock_port_name]
+        set clock_driver [net_driver $clock_pin]
+        set clock_loads [across $clock_pin $inst]
+        set clock [max_of [lindex [edge_times report_arrival $clock_driver $name {^}] 1]]
+        set clock_across [min_of [lmap load $clock_loads { max_of [lindex [edge_times report_arrival $load $name {^}] 1] }]]
+        set clock_slew [pin_slew $clock_driver $name {^}]
+        set clock_slew_across [max_of [lmap load $clock_loads { pin_slew $load $name {^} }]]
+        foreach hier_pin [get_pins $inst/*] {
+            set port [get_name $hier_pin]
+            if {[sdc_matches $clock_ports $port] || [sdc_matches $held_ports $port]} continue
+            set direction [get_property $hier_pin direction]
+            set driver [net_driver $hier_pin]
+            set loads [across $hier_pin $inst]
+            set row [list $inst $port $direction $name [ps $period] [ps $clock] [ps $clock_across] [ps $clock_slew] \
+                [ps $clock_slew_across]]
+            if {$driver eq ""} {
+                lappend row - - - - - - - - - -
+            } elseif {$direction eq "output"} {
+                lassign [edge_times report_arrival $driver $name {^}] early late
+                set early_across {}
+                set late_across {}
+                foreach load $loads {
+                    lassign [edge_times report_arrival $load $name {^}] load_early load_late
+                    lappend early_across [min_of $load_early]
+                    lappend late_across [max_of $load_late]
+                }
+                lassign [net_loads $hier_pin $name] pin_load load
+                lappend row [ps [min_of $early]] [ps [min_of $early_across]] [ps [max_of $late]] [ps [min_of $late_across]] \
+                    [number_or_dash $pin_load %.2f] [number_or_dash $load %.2f] - - - -
+            } else {
+                # Paths from the top's lockup latches start on the clock's falling edge.
+                set required [min_of [lindex [edge_times report_required $driver $name {^ v}] 1]]
+                set required_across [min_of [lmap load $loads { min_of [lindex [edge_times report_required $load $name {^ v}] 1] }]]
+                lappend row - - - - - - [ps [pin_slew $driver $name {^ v}]] \
+                    [ps [max_of [lmap load $loads { pin_slew $load $name {^ v} }]]] [ps $required] [ps $required_across]
+            }
+            lappend arc_rows $row
+        }
+    }
+}
+write_table port_arcs.tsv {instance port direction scene period_ps clock_ps clock_across_ps clock_slew_ps
+    clock_slew_across_ps early_ps early_across_ps late_ps late_across_ps pin_load_ff load_ff slew_ps slew_across_ps
+    required_ps required_across_ps} $arc_rows

@@ -6,9 +6,11 @@ BUILD ?= build
 LEVELS ?= esc_codec chiffchaff_esc
 FLOORPLAN_STAGE ?= 5_scan
 PLACED_STAGE ?= 7_detail_place
+FINAL_STAGE ?= 14_final
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 .PHONY: flat-timing flat-timing-placed budget-table check-utilization check-slvt check-ir-split \
-	check-port-clocks own-checks test-checks
+	check-port-clocks check-views own-checks test-checks
 
 # A level's final DEF where it exists, else its placed one
 layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/$(PLACED_STAGE).def)
@@ -71,6 +73,13 @@ check-ir-split:
 
 check-port-clocks:
 	python3 scripts/check_port_clocks.py --report $(FLAT_OUT)/port_clocks.tsv
+
+# HAND-OFF VIEWS
+# Both levels' view sets, each against its routed DEF, the partition's Liberty against flat
+# timing's port rows, and the partition's views against those the top was built with.
+check-views:
+	python3 scripts/check_views.py --build $(BUILD) --flat $(FLAT_OUT)/port_arcs.tsv --top-stamp $(BUILD)/chiffchaff_esc/$(FINAL_STAGE).inputs \
+		--rc-rules $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
