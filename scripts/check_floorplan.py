@@ -182,13 +182,16 @@ def check_partition(check, floorplan, placed, values, sizes):
     check.expect(values["signal_layers"] == "M2-M6", "signal layers %s" % values["signal_layers"])
     pin_layers(check, placed, set(values["pin_layers"].split()), "signal")
 
-    # Banks: four a row, MY then R0 in each pair, pin edges facing across the channel, each row
-    # within one M4 track pitch of the core's edge
+    # Banks: a facing pair at each end of each half, MY then R0 in each pair, pin edges facing
+    # across the channel, each pair within one M4 track pitch of the core's edge
     bank_width, bank_height = sizes["fakeram_256x64"]
+    pair_width = 2 * bank_width + channel
     for kind, at_north in (("enc", True), ("dec", False)):
         banks = sorted((x, y, orient) for name, (master, x, y, orient) in placed.components.items()
                        if master == "fakeram_256x64" and "_%s_" % kind in name)
         check.expect(len(banks) == 4, "four %s banks" % kind)
+        if len(banks) != 4:
+            continue
         if at_north:
             flush = all(0 <= core_high - (placed.um(y) + bank_height) < pitch for _, y, _ in banks)
         else:
@@ -197,37 +200,44 @@ def check_partition(check, floorplan, placed, values, sizes):
         check.expect(flush and on_tracks, "%s banks flush with the %s core edge, on the M4 tracks" % (kind, "north" if at_north else "south"))
         check.expect([orient for _, _, orient in banks] == [MY, R0, MY, R0], "%s banks MY, R0, MY, R0 from the west" % kind)
         gaps = [placed.um(banks[i + 1][0] - banks[i][0]) - bank_width for i in range(3)]
-        check.expect(abs(gaps[0] - channel) < 1e-3 and abs(gaps[2] - channel) < 1e-3 and abs(gaps[1]) < 1e-3,
+        check.expect(abs(gaps[0] - channel) < 1e-3 and abs(gaps[2] - channel) < 1e-3,
                      "%s pin channels %.2f and %.2f um" % (kind, gaps[0], gaps[2]))
-        check.expect(placed.um(banks[-1][0]) + bank_width <= width / 2, "%s banks in the west half" % kind)
+        ends = abs(placed.um(banks[0][0])) < 1e-3 and abs(placed.um(banks[3][0]) + bank_width - width) < 1e-3
+        check.expect(ends, "%s pairs at the spine end and at the channel end" % kind)
 
-    # Table bank at the east end of the north bank row, behind its own pin channel
+    # Table bank at the spine end of the north edge, east of the encode pair, pins facing east
     table = [(x, y, orient) for master, x, y, orient in placed.components.values() if master == "fakeram7_128x64"]
     table_width, table_height = sizes["fakeram7_128x64"]
-    row_end = 4 * bank_width + 2 * channel
-    check.expect(len(table) == 1 and table[0][2] == R0, "table bank R0")
+    table_x = pair_width + 2 * halo
+    check.expect(len(table) == 1 and table[0][2] == MY, "table bank MY")
     if table:
         x, y = placed.um(table[0][0]), placed.um(table[0][1])
-        check.expect(abs(x - (row_end + channel)) < 1e-3 and 0 <= core_high - (y + table_height) < pitch,
-                     "table bank at the east end of the north bank row, behind a %.0f um pin channel" % channel)
+        check.expect(abs(x - table_x) < 1e-3 and 0 <= core_high - (y + table_height) < pitch,
+                     "table bank beside the spine-end encode pair, at x = %.2f um" % table_x)
 
-    # Keep-outs: bank rows with channels and halos, table bank with its channel and halo
-    needed = [(0, round(core_low * dbu), round((row_end + halo) * dbu), round((core_low + bank_height + halo) * dbu)),
-              (0, round((core_high - bank_height - halo) * dbu), round((row_end + halo) * dbu), round(core_high * dbu)),
-              (round(row_end * dbu), round((core_high - table_height - halo) * dbu),
-               round((row_end + channel + table_width + halo) * dbu), round(core_high * dbu))]
+    # Keep-outs: bank pairs with channels and halos, table bank with its halo
+    pair_low = round((core_low + bank_height + halo) * dbu)
+    pair_high = round((core_high - bank_height - halo) * dbu)
+    spine_end = round((pair_width + halo) * dbu)
+    channel_end = round((width - pair_width - halo) * dbu)
+    needed = [(0, round(core_low * dbu), spine_end, pair_low),
+              (0, pair_high, spine_end, round(core_high * dbu)),
+              (channel_end, round(core_low * dbu), die[2], pair_low),
+              (channel_end, pair_high, die[2], round(core_high * dbu)),
+              (spine_end, round((core_high - table_height - halo) * dbu),
+               round((table_x + table_width + halo) * dbu), round(core_high * dbu))]
     covered = all(any(b[0] <= n[0] and b[1] <= n[1] and b[2] >= n[2] and b[3] >= n[3] for b in placed.blockages) for n in needed)
-    check.expect(covered, "bank rows, table bank, pin channels and halos are placement blockages")
+    check.expect(covered, "bank pairs, table bank, pin channels and halos are placement blockages")
     rows_clear_of(check, placed, placed.blockages, "partition")
 
     # Pins: spine side west in the middle band, channel side east in the engines' order
     low, high = round((core_low + bank_height + halo) * dbu), round((core_high - bank_height - halo) * dbu)
     spine = [name for name in placed.pins if re.match(r"(clk|rst_n|scan_|ing_|egr_)", name)]
     west = all(placed.pins[name]["at"][0] < 1000 and low <= placed.pins[name]["at"][1] <= high for name in spine)
-    check.expect(west, "spine-side pins on the west edge between the bank rows (%d)" % len(spine))
+    check.expect(west, "spine-side pins on the west edge between the bank pairs (%d)" % len(spine))
     channel_pins = [name for name in placed.pins if name.startswith("chan_")]
-    east = all(placed.pins[name]["at"][0] > die[2] - 1000 for name in channel_pins)
-    check.expect(east, "channel pins on the east edge (%d)" % len(channel_pins))
+    east = all(placed.pins[name]["at"][0] > die[2] - 1000 and low <= placed.pins[name]["at"][1] <= high for name in channel_pins)
+    check.expect(east, "channel pins on the east edge between the bank pairs (%d)" % len(channel_pins))
     order_north_to_south(check, placed, ["chan_%s%d" % (d, k) for k in range(4) for d in ("tx", "rx")], "channel ports")
 
 
