@@ -16,8 +16,13 @@ foreach inst [[block] getInsts] {
 # Two partitions high with the row channel between, in whole rows and an even number of them.
 # Across: west strip, mirrored partitions, spine, partitions and east strip.
 set partition_rows [expr {round($partition_height / $row_height)}]
+# The north pair also stands a whole number of M8 pitches above the south pair, so that the
+# supply pins of both rows meet the M8 bands at the same phase.
+set m8_rows [expr {round($m8_pitch / $row_height)}]
 set channel_rows [expr {int(floor($row_channel / $row_height))}]
-if {($channel_rows + 2 * $partition_rows) % 2} { incr channel_rows -1 }
+while {($partition_rows + $channel_rows) % $m8_rows || ($channel_rows + 2 * $partition_rows) % 2} {
+    incr channel_rows -1
+}
 set die_height [expr {(2 * $partition_rows + $channel_rows) * $row_height}]
 
 set spine_width [expr {max($spine_min_width, $spine_area / $spine_utilization / $die_height)}]

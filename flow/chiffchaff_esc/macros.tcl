@@ -24,24 +24,22 @@ foreach {name row side orient} $partitions {
 report_line [format "spine     x %.3f to %.3f um" $spine_west $spine_east]
 
 # ROWS AND TAPS
-# Rows stay in the spine, the row channel and the edge strips, each with its own taps.
+# Rows stay in the spine and the edge strips, each with its own taps. The row channel between
+# the partitions is kept for routing alone: spine cells that spread into it pulled 1,100 nets
+# through the channel mouths beside the 45% partitions, and beside the 66% ones its 8.64 um
+# overflowed with spine cells along the die's whole width.
 set keepouts [lmap inst [macros] {
     set box [$inst getBBox]
     list [expr {max(0, [to_um [$box xMin]] - $partition_halo)}] [expr {max(0, [to_um [$box yMin]] - $partition_halo)}] \
          [expr {min($die_width, [to_um [$box xMax]] + $partition_halo)}] [expr {min($die_height, [to_um [$box yMax]] + $partition_halo)}]
 }]
+set channel_south $partition_height
+set channel_north [expr {$die_height - $partition_height}]
+lappend keepouts [list $strip $channel_south $spine_west $channel_north] \
+    [list $spine_east $channel_south [expr {$die_width - $strip}] $channel_north]
 foreach box $keepouts { create_blockage -region $box }
 remove_rows_under $keepouts $shortest_row
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $shortest_row
-
-# ROW CHANNEL
-# Global placement keeps the spine's logic out of the row channel, whose rows are for the
-# buffers of repair. Spine cells that spread there pulled 1,100 nets through the channel
-# mouths, more than the tracks across the spine's edges.
-set channel_south $partition_height
-set channel_north [expr {$die_height - $partition_height}]
-create_blockage -soft -region [list $strip $channel_south $spine_west $channel_north]
-create_blockage -soft -region [list $spine_east $channel_south [expr {$die_width - $strip}] $channel_north]
 
 report_summary

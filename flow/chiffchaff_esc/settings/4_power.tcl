@@ -10,7 +10,7 @@ set m7_column {VDD 0.0 VSS -0.64 VSS 0.64 VDD -1.28 VDD 1.28 VSS -1.92 VSS 1.92}
 set m7_column_spacing 0.096
 set partition_pin_layer M6
 # Half the partition's pin pitch, so every pin pair has a band of each net beside it
-set m8_strap {width 1.600 spacing 1.100 pitch 5.4}
+set m8_strap [list width 1.600 spacing 1.100 pitch $m8_pitch]
 # M9 pitch is fitted to the partition columns
 set m9_strap {width 1.600 spacing 1.050 pitch 5.4}
 # Via arrays above M6 at wider cut pitches, as the rule deck asks
