@@ -31,7 +31,18 @@ set clock_tree_built 1
 read_sdc $view_sdc
 source $rc_script
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
+
+# PARASITICS
+# The routed database's SPEF, as the final stage wrote it. Extracting again in this session
+# left the clock latencies at FF 35% short (92 ps for 140 to a channel port register), and the
+# fast view's hold arcs then read 50 ps better than flat timing. A placed database has no SPEF
+# and gets estimates.
+set spef [file rootname $::env(INPUT)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $name $out_dir/$name.lib
 report_clock_min_period
