@@ -7,8 +7,8 @@ import textwrap
 from flat_report import number, read_table
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SECTIONS = ("before", "after")
-TITLES = {"before": "Before the rebudget", "after": "After the rebudget"}
+SECTIONS = ("before", "after", "final")
+TITLES = {"before": "Before the rebudget", "after": "After the rebudget", "final": "On the final layout"}
 
 # A top whose clock port drives more pins than this has no clock tree yet.
 TREE_LOADS = 64
