@@ -98,6 +98,11 @@ step flat_timing make flat-timing
 step flat_slack python3 scripts/check_flat_slack.py --summary build/flat/summary.tsv
 step port_clocks listed_step port_clocks make check-port-clocks
 
+# HAND-OFF VIEWS
+step gds make THREADS=8 final
+step views make views
+step check_views make check-views
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
