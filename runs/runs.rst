@@ -299,3 +299,63 @@ beside this table.
      - 4,071 (all in SRAMs)
      - 188,957
      - R30's layout with the partitions' scan inputs held at 0; 27 checks pass, drc and mutants listed (``R32_top_signoff_open.rst``)
+   * - R33
+     - esc_codec
+     - sign-off, all checks but the record and the stale goal row
+     - +23.1
+     - 0
+     - +7.8
+     - 0 (6,660 on the first routes)
+     - 0
+     - 25,531
+     - 66% outline, 195.37 x 131.76 um: bank pairs at both ends of each half (``R33_partition_66.rst``)
+   * - R34
+     - chiffchaff_esc
+     - power grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 129,964
+     - the 11.88 um row channel put the north pair's supply pins off the M8 phase (``R34_top_66_trials.rst``)
+   * - R35
+     - chiffchaff_esc
+     - global route
+     - -99.8
+     - -1,558
+     - +20.2
+     - 190,227
+     - n/a
+     - 128,596
+     - a 66% spine spilled into the row channel (``R34_top_66_trials.rst``)
+   * - R36
+     - chiffchaff_esc
+     - GDS, flat timing
+     - +57.7; flat +29.5
+     - 0
+     - +8.4; flat -1.7
+     - 0
+     - 0
+     - 132,241
+     - spine at 52%, row channel closed; flat hold missed on optimistic fast views (``R34_top_66_trials.rst``)
+   * - R37
+     - chiffchaff_esc, flat
+     - GDS, flat timing
+     - +53.3; flat +38.5
+     - 0
+     - +8.5; flat +7.9
+     - 0
+     - 0
+     - 132,241
+     - partition views from the final SPEF; every port meets in all four contexts (``R37_top_66.rst``)
+   * - R38
+     - chiffchaff_esc
+     - sign-off, open on the tool rows and three stale rows
+     - +48.9
+     - 0
+     - +8.4
+     - 0
+     - 4,474 (all in SRAMs)
+     - 132,240
+     - R37's layout; drc and mutants listed, levels, goals and record failed on rows that went stale with the new outline (``R37_top_66.rst``)
