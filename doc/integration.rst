@@ -2,176 +2,277 @@
 Integration notes
 =================
 
-Chiffchaff-ESC shapes the page data that the controller writes to TLC NAND and
-removes the shaping on reads. It sits between the host buffer and the sixteen
-per-channel LDPC engines, as one hardened block, ``chiffchaff_esc``, with four
-``esc_codec`` partitions inside. Every port is specified in the interface
-specification. These notes list what the rest of the chip must do for the
-subsystem to work at its rated throughput.
+Chiffchaff-ESC goes into the chip as one hardened block, ``chiffchaff_esc``,
+which holds four instances of the hardened partition ``esc_codec``. These
+notes give what the chip's floorplan, grid, timing and test need. The ports,
+packets, frames, credits, reset and the firmware's table rules are specified
+in the interface specification (Clock, reset and test, Ports of
+chiffchaff_esc, Packets, Pages and segments, Configuration, Coded frame) and
+are not repeated. The final layouts are partition run R33 and top run R37, and
+flat timing of both is run R37. The partition's sign-off (R33) fails two
+checks only, ``goals``, which found nothing under the pending die-area row
+(since removed), and ``record``, which compared the figures with R28's in a
+run without ``--record``. The top's sign-off (R37) fails on the same two and
+on ``levels``, which reads the partition's verdict, and leaves ``drc`` and
+``mutants`` open as listed limits of those checks.
 
-Host buffer
+The die is 485.892 x 272.160 um (R37) and the partition 195.372 x 131.760 um
+(R33). ``u_codec0`` and ``u_codec2`` stand R0 at x = 274.482 um, ``u_codec1``
+and ``u_codec3`` MY at x = 16.038 um (lower-left corners), the south pair at
+y = 0 and the north pair at y = 140.400 um. The spine runs from x = 211.410 to
+274.482 um between the partition columns, 16.038 um edge strips hold the
+channel port buffers, and the 8.64 um row channel has no rows.
+
+Pins
+====
+
+The partition is described in its R0 view, with the spine to the west. Its
+signal pins are on M4, 84 x 24 nm at 0.096 um, since on M6 they landed beside
+the supply straps out of the router's reach. They lie in the middle band
+between the bank pairs' halos (y = 44.54 to 87.22 um), because the bank pairs
+close M4 at the short edges beside them, and the north and south edges have
+none. The placed ranges (R33):
+
+====  ==============================  ====  ==================================
+edge  pins                            bits  y, um
+====  ==============================  ====  ==================================
+west  ``ing_*``                       70    73.068 to 84.588
+west  ``rst_n``, ``clk``              2     71.820, 68.460
+west  ``scan_*``                      17    58.860 to 66.252
+west  ``egr_*``                       68    44.556 to 50.988
+east  ``chan_tx0_*``, ``chan_rx0_*``  72    81.900 to 85.644, 76.620 to 81.708
+east  ``chan_tx1_*``, ``chan_rx1_*``  72    73.164 to 76.524, 65.964 to 71.052
+east  ``chan_tx2_*``, ``chan_rx2_*``  72    62.508 to 65.868, 55.212 to 60.492
+east  ``chan_tx3_*``, ``chan_rx3_*``  72    51.756 to 55.116, 44.556 to 49.836
+====  ==============================  ====  ==================================
+
+On the west edge, which faces the spine, ingress takes the north third of
+the band beside the encode banks, egress the south third beside the decode
+banks, and clock, reset and scan the middle. On the east edge each channel
+port has its own eighth of the band in the LDPC engines' order, which the MY
+instances keep from north to south. The top's pins (R37):
+
+================================  ======  ====================  ======  ====
+pins                              edge    range, um             layers  bits
+================================  ======  ====================  ======  ====
+``host_in_*``                     south   x 219.756 to 233.100  M5, M7  137
+``clk``, ``rst_n``, ``scan_*``    south   x 233.104 to 252.780  M5, M7  19
+``host_out_*``                    south   x 252.816 to 269.456  M5, M7  132
+channels 0 to 3                   east    y 44.556 to 85.644    M4      288
+channels 8 to 11                  east    y 184.956 to 226.044  M4      288
+channels 4 to 7                   west    y 44.556 to 85.644    M4      288
+channels 12 to 15                 west    y 184.956 to 226.044  M4      288
+================================  ======  ====================  ======  ====
+
+The host and test pins are on the south edge within the spine, where the
+spine registers the host streams and the reset (``clk`` at x = 236.460 um,
+``rst_n`` at 235.644 um). Every channel pin stands at the y of its
+partition's pin, so each channel runs straight across the edge strip through
+one buffer. The block's signals route up to M7 and M8 and M9 carry its
+supply, so the chip routes no signal over it.
+
+Port timing
 ===========
 
-The host buffer talks to the spine through ``host_in`` and ``host_out``, both
-128-bit valid/ready streams. A sender never drops ``valid`` or changes a beat
-before it has moved.
+The partition's port budgets are frozen at commit ``848fd67`` (Timing
+constraints, Rebudget from flat timing). Each is the delay outside the
+partition in the functional mode:
 
-* Every packet starts with a header beat, whose low half is the 64-bit header,
-  and has ``_first`` on that beat and ``_last`` on its last beat.
-* A page is 64 SEG_WRITE packets of one header and 16 data beats, index 0 to 63
-  in order. Pages for one instance never interleave, but segment packets for
-  different instances should, since one instance alone uses only about 16% of
-  ``host_in``.
-* At full rate both streams are 65% loaded (17 beats a segment, 64 segments
-  per 1,664 cycles over the four instances).
-* ``host_out`` carries SEG_READ packets and configuration responses, each a
-  header beat and data beats of two 64-bit words. The header names the instance
-  in bits 7:6 (SEG_READ) or 41:40 (responses).
+==================================================================================  ====  ======  ======
+ports                                                                               dir   min ps  max ps
+==================================================================================  ====  ======  ======
+``rst_n``, ``ing_valid``, ``ing_data``, ``ing_first``, ``ing_last``, ``egr_ready``  in    -40     155
+``ing_ready``, ``egr_valid``                                                        out   18      695
+``ing_credit``, ``ing_credit_init``, ``egr_data``, ``egr_first``, ``egr_last``      out   18      323
+``scan_in``                                                                         in    0       573
+``scan_out``                                                                        out   -30     585
+``chan_tx*_ready`` and the ``chan_rx*`` inputs                                      in    -30     534
+the ``chan_tx*`` outputs and ``chan_rx*_ready``                                     out   -26     594
+==================================================================================  ====  ======  ======
 
-Credits
--------
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 4 fF. Flat
+timing meets every port in all four places, worst 45.8 ps of setup and 15.3 ps
+of hold (R37, Port budget history, On the final layout).
 
-SEG_WRITE packets are sent only against credit, one count per instance.
-Configuration packets need none.
+The budgets count from the mean clock arrival at the partition's registers,
+not from its ``clk`` pin, so the partition's own insertion is outside them and
+a top must bring ``clk`` to the pin early by that much. Our top's tree takes
+each partition clock pin as a sink with its view's insertion, so it balances
+the spine's registers against the partition's:
 
-=============================  ==============================================
-event                          host's count for instance i
-=============================  ==============================================
-``host_in_credit_init`` falls  set to 4 x LANES (32 at LANES = 8)
-``host_in_credit[i]`` pulse    plus one
-SEG_WRITE sent to instance i   minus one
-=============================  ==============================================
+======  ======================  =========================  ======================  =================
+corner  partition, mean (R33)   view tree path (R33)       spine, mean (flat R37)  at the pins (R37)
+======  ======================  =========================  ======================  =================
+SS      250.4 ps                199.2 to 248.8 ps          439.4 ps                158.1 to 189.3 ps
+TT      183.1 ps                151.6 to 192.1 ps          not timed               not timed
+FF      146.2 ps                122.4 to 161.4 ps          268.3 ps                98.0 to 119.8 ps
+======  ======================  =========================  ======================  =================
 
-A host that keeps to its counts never finds ingress full for more than a few
-bank cycles, and a stalled instance never blocks the others.
+The partition's mean is the ``clock_arrival`` figure of its sign-off (tree
+skew 21.8 ps). The tree path is the views' rising ``min_clock_tree_path`` to
+``max_clock_tree_path`` at a clock transition of 0 ps, later for slower
+transitions and the falling edge. The last column is the top's own timing,
+early to late. The sides line up exactly when the pin sees the spine's mean
+less the partition's, 189 ps at SS and 122 ps at FF, and in R37 the partition
+port registers sit 26 to 45 ps ahead of the spine registers facing them. The
+top's own sign-off gives a mean arrival at its registers of 446.1 ps at SS,
+336.8 ps at TT and 274.9 ps at FF, with 37.6 ps of skew (R37).
 
-Restart after reset
--------------------
+Across the boundary the skew from launching to capturing register must stay
+within -235 ps (capture first) and +130 ps (capture later), the range that the
+frozen budgets hold with their margins (``make check-port-clocks``). R37
+measures -131.8 ps (``ing_valid`` of ``u_codec1``) to +65.1 ps (``egr_last``
+of ``u_codec1``), both at SS.
 
-Our reset can come while the host buffer keeps running.
-
-* Packets and responses in flight are lost. A SEG_READ packet on ``host_out``
-  may stop without ``_last``, and the host buffer must drop it when the next
-  ``_first`` comes.
-* ``host_in_ready`` stays low until ``host_in_credit_init`` falls. The host may
-  then keep sending the packet it was in, which is dropped up to the next
-  ``_first``.
-* After reset each instance drops SEG_WRITE packets until one with index 0,
-  and returns a credit for each. The host resends a page cut by reset from
-  segment 0, and repeats any read whose segments did not all arrive.
-
-LDPC engines
-============
-
-Channel c is port c mod 4 of instance c / 4. Channels 0 to 3 and 8 to 11 are on
-the east edge, 4 to 7 and 12 to 15 on the west, each port's pins in the order
-``chan_tx0``, ``chan_rx0``, ``chan_tx1`` and so on, north to south.
-
-* A coded frame is 4,995 words of 32 bits: three header words and the coded
-  page. The engine stores all of it with the page, header included.
-* Each TLC cell takes three consecutive frame bits, least significant first,
-  from bit 0 of word 0. The 96 header bits fill 32 cells exactly, and every
-  symbol after them fills one cell.
-* On reads the engine returns the stored frame on ``chan_rx`` with the read
-  command's tag in header word 0 bits 31:16. Bits 15:0 are returned as stored.
-  Words 1 and 2 are ignored.
-* A frame starts with ``_first`` and is exactly 4,995 words long. ``_last`` is
-  sent on the last word but not checked.
-* During a frame a port carries 0.75 words a cycle at LANES = 8. An engine that
-  takes or delivers less stalls its instance, and only that instance.
-* After our reset, ``chan_rx`` drops words until ``_first``, so a frame cut by
-  reset must be sent again.
-
-The parity stays outboard. The engine encodes the shaped frame and stores its
-parity unshaped, and corrects the levels before it returns the frame.
-
-Firmware
-========
-
-The table store is not reset and holds nothing usable after power-up.
-
-* Firmware writes every row of a set with ROW_WRITE before the first page that
-  uses it. Rows must meet the table rule of the interface specification (Table
-  rule). A row that breaks it can leave segments short, which sets the
-  overrun and underrun flags and loses data.
-* A set that live pages on the NAND use must not be rewritten. A page read with
-  a changed set decodes wrong, and the checksum mismatch only marks it.
-* At most one ROW_READ or FLAG_READ may be outstanding per instance. A
-  broadcast read counts as one for each of the four.
-* A SEG_READ with the error bit set is bad data. FLAG_READ tells which case it
-  was, and clears the flags it returns.
-
-Clocking and reset
-==================
-
-=================  ==========================================================
-item               value
-=================  ==========================================================
-``clk``            one clock, 1.05 GHz in function, 100 MHz in scan shift
-clock pin          south edge, within the spine
-host ports         475 ps input and output delay outside the block
-channel ports      400 ps input and output delay outside the block
-``rst_n``          active low, synchronous to ``clk``, at least 16 cycles
-after reset        transfers accepted within 12 cycles of ``rst_n`` rising
-=================  ==========================================================
-
-Nothing in the block is asynchronous, so ``rst_n`` must be synchronized to
-``clk`` by the chip. The port delays count from ``clk`` at our pin, so any skew
-to the host buffer and to the LDPC engines is part of their share.
-
-Scan and test mode
-==================
-
-=============  ==============================================================
-port           use
-=============  ==============================================================
-``scan_en``    1 in shift, 0 in function and in capture
-``scan_in``    8 chain inputs
-``scan_out``   8 chain outputs
-=============  ==============================================================
-
-Chain k runs through the spine and then through chain k of the four
-partitions, with lockup latches at the partition boundaries inside the block.
-A chain is 9,091 flops long through four lockup latches (run R24), about
-91 us a load at 100 MHz.
-The clock gates open on ``scan_en``. Capture uses the functional timing. The
-SRAMs are not in the chains and have no BIST of their own.
+The top's own budgets are in Timing constraints (Top-level budgets). They
+count from the mean clock arrival at the top's registers, so the chip's skew
+to the host buffer and to the LDPC engines comes out of their share.
 
 Power
 =====
 
-There is one supply, VDD and VSS, with no power domains and no retention. The
-block's power pins are its M9 straps over the whole die, 1.6 um wide at
-5.374 um, and the supply lands on 110 bumps of 16 um, VDD and VSS alternating
-in 11 rows at 40 um and 10 columns at 45.144 um (plan, Power grid and IR drop). The
-static IR drop budget is 3% per rail from those bumps down, 2.25% in the top
-and 0.75% in the partitions, so the chip's own drop above the bumps is outside
-it. The SRAMs take 2.0 mW per 256x64 and 1.2 mW per 128x64 at full load,
-68.8 mW for the 36. Signals route up to M7, and M8 and M9 carry the block's
-straps, so the chip routes no signals over the block.
+The partition's supply pins are its M6 straps, 12 of VDD and 12 of VSS,
+0.288 um wide, each a pin over the block's whole width. They stand in pairs
+every 10.8 um, VSS at y = 5.940 + 10.8 k um and VDD at 6.324 + 10.8 k um
+(k = 0 to 11, R33), over M5 straps of 0.216 um every 5.4 um. The top's grid
+follows, from its power stage report (R37), with the partition columns at
+x = 113.724 and 372.168 um:
+
+==================  =====  =====  ======  =========================================================================================
+straps, um          width  gap    pitch   placement, um
+==================  =====  =====  ======  =========================================================================================
+M7, column cluster  0.544  0.096  0.64    seven on each column centre line, VDD at 0 and +-1.28, VSS at +-0.64 and +-1.92
+M7, general         0.544  0.512  25.844  VDD and VSS pairs, ten to the column distance, half a pitch off the centre lines
+M8 bands            1.6    1.1    5.4     VDD and VSS every 2.7, offset 2.082, a band of each net 0.55 from every pin pair's middle
+M9                  1.6    1.05   5.384   offset 0.660, VDD over each centre line, 89 VDD and 90 VSS, the block's supply pins
+==================  =====  =====  ======  =========================================================================================
+
+The M7 straps land on the partitions' M6 pins, and the cluster is there
+because the sign-off drop analysis draws each partition's current from its
+pins at the centre line. The M8 pitch is half the pin pair pitch, so every
+pair has a band of each net beside it, VDD to the north.
+
+The bump map of the top's sign-off configuration (from the routed DEF of
+R37) has 70 bumps of 16 um in 7 rows at 40 um (y = 16.08 to 256.08 um) and 10
+columns at 51.689 um (x = 10.346 to 475.546 um), a fifth of the column
+distance, so two columns stand on the partition centre lines. VDD and VSS
+alternate like a chessboard from VDD at the south-west, and each bump feeds
+three points on every M9 strap of its net under its pad. Each partition is a
+load of 73.6 mW (R33).
+
+The static drop limit is 3% per rail from the bumps down, shared between the
+levels because their drops add:
+
+==================  =====  ========  ==========================================  ===============================================
+level               share  at 0.7 V  path                                        measured
+==================  =====  ========  ==========================================  ===============================================
+``esc_codec``       0.75%  5.25 mV   M6 pins down to the M1 rails                VDD 0.638% (4.47 mV), VSS 0.633% (4.43 mV), R33
+``chiffchaff_esc``  2.25%  15.75 mV  bumps through M9, M8 and M7 to the M6 pins  VDD 1.580% (11.1 mV), VSS 2.210% (15.5 mV), R37
+both                3%     21 mV     bumps down to the M1 rails                  VDD 2.219%, VSS 2.843%
+==================  =====  ========  ==========================================  ===============================================
+
+The drop is analysed at TT, 0.7 V, on the workload's power, and the chip's
+own drop above the bumps is outside the 3%. ``make check-ir-split`` checks
+each share and the sum per rail from both sign-off reports, and passes on R33
+and R37. The top's VSS drop is 0.04 percentage points inside its share, at
+``u_codec1``'s centre line (x = 113.724 um), so the top grid has no room for
+a heavier partition. The top's analysis takes each partition's current at its
+centre line, and a model that spreads it over the partition has not been run.
+
+Scan
+====
+
+=================================  ======  ==========================================  ===
+part of a chain                    chains  flops a chain                               run
+=================================  ======  ==========================================  ===
+``esc_codec``                      8       1,656 (13,248 in all)                       R33
+spine of ``chiffchaff_esc``        8       2,467, chain 7 2,468 (19,737 in all)        R37
+whole chain of ``chiffchaff_esc``  8       9,091, chain 7 9,092, and 4 lockup latches  R37
+=================================  ======  ==========================================  ===
+
+Chain k runs from ``scan_in[k]`` through the spine's flops and chain k of
+``u_codec0`` to ``u_codec3`` in turn to ``scan_out[k]``, entering each
+partition through a lockup latch in the spine (32 in all, no extra shift
+cycle). At 100 MHz a load takes 9,092 cycles, 90.9 us (R37). Capture runs at
+the functional timing. ``scan_en`` has no arc in any view, since both modes
+hold it by case analysis, so it must settle before the next clock edge. The
+SRAMs are on no chain and have no BIST, and the shift simulation of the
+routed netlists is zero-delay.
+
+Reset and credits
+=================
+
+Reset, its length, the ports' behaviour around it and the restart of the
+host's credit counts are given in the interface specification (Clock, reset
+and test, and Pages and segments, Credits). The chip must also drive
+``rst_n`` from a register on its own ``clk`` tree within the host budget of
+475 ps, since nothing in the block is asynchronous.
+
+What the views leave out
+========================
+
+The LEF comes from ``write_abstract_lef -bloat_occupied_layers`` on the routed
+partition (R33). One obstruction covers the whole outline on M1 to M6 and on
+the LVT, RVT and SLVT implant layers, and only the pins are open (445 signal
+pins on M4, 24 supply straps on M6). The LEF has no antenna figures, so a
+chip antenna check sees neither the gate area behind a pin nor the
+partition's diodes. It has no SYMMETRY statement, so a tool that honours one
+may refuse the MY instances.
+
+The Liberty views are extracted models of the ports, written from the final
+SPEF (R33). They hold setup and hold checks at the inputs, early and late
+clock-to-output arcs at the outputs, and at ``clk`` the minimum period
+(872 ps at SS, 624 ps at TT, 493 ps at FF), the pulse width and the tree
+paths above. ``scan_en`` and the unread ``chan_rx*_last`` have no arc.
+
+* Paths inside the partition are not in them (its own sign-off and flat
+  timing time those), nor is any noise or crosstalk data.
+* There is no power. VDD and VSS are supply pins, but no internal or leakage
+  power is given and no signal pin names a supply, so the partition's 73.6 mW
+  (R33) enters the top's drop analysis as a fixed load.
+* The area, 17,559 um2, is that of the cells and SRAMs, not the outline's
+  25,742 um2. Input drives and derates are left out for the top to apply.
+
+The GDS carries each partition's nine SRAMs as empty cells, because the kit
+has no layout of them, so the chip's DRC and LVS must take them as black
+boxes. The top's own DRC check finds 4,474 M4.W.3 markers, every one inside
+an SRAM footprint (R37, ``scripts/drc_in_macros.py``), a listed limit of the
+check.
+
+Estimates
+=========
+
+The kit has one typical Liberty view for each SRAM, which every corner reads,
+and the constraints derate its delays by 10% instead of 5%. These figures are
+therefore estimates:
+
+* Every slack at SS and FF of a path that starts or ends at an SRAM, in the
+  partition's sign-off (R33) and in flat timing (R37).
+* Every arc and check of the partition's views that an SRAM path sets (R33).
+* The SRAMs' share of the power, 43.9 of the partition's 73.6 mW (R33), from
+  their Liberty and the requirement's 2.0 mW per ``fakeram_256x64`` and
+  1.2 mW per ``fakeram7_128x64`` at full load. The partition's drop (R33), the
+  top's load of 73.6 mW per partition and the top's drop rest on it.
 
 Hand-off views
 ==============
 
-``make final`` builds both levels to GDS, with the partitions merged into the
-top, and ``make views`` writes the abstract and timing views of the partition
-and of the top from their routed databases, one mode and corner a session.
-The top's Liberty views are written with the partitions' views inside, at
-SS and FF, the corners at which the top is timed.
+``make views`` builds the hand-off set of both levels from their final
+databases. The file sizes are in the release section of the README.
 
-========  ===============================  =====================================
-view      levels                           where
-========  ===============================  =====================================
-GDS       top, with the partitions merged  ``build/chiffchaff_esc/final/``
-LEF       top and partition                ``build/LEVEL/views/``
-Liberty   top and partition, per mode and  ``build/LEVEL/views/``
-          corner
-netlist   top and partition                ``build/LEVEL/final/``
-SPEF      top and partition                ``build/LEVEL/final/``
-SDC       func and shift modes             ``constraints/``
-========  ===============================  =====================================
+=======  ==============================================  ====================================
+view     levels, modes and corners                       in ``build/LEVEL/views/``
+=======  ==============================================  ====================================
+GDS      both, the top with the partitions merged        ``LEVEL.gds``
+LEF      both                                            ``LEVEL.lef``
+Liberty  partition func SS, TT, FF and shift SS, FF,     ``LEVEL_slow.lib``,
+         top func and shift at SS and FF                 ``LEVEL_shift_fast.lib`` and so on
+netlist  both                                            ``LEVEL.v``
+SPEF     both, one per extraction corner                 ``LEVEL.spef``
+SDC      both, func and shift                            ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+=======  ==============================================  ====================================
 
-The SRAM models are typical only, so every figure in the Liberty views that
-depends on an SRAM path at SS or FF is an estimate. The die is 437.40 x
-432.00 um and each partition 179.71 x 210.06 um (runs R28 and R30). The
-partition is signed off; the top's open items are listed in the README.
+The kit's extraction rules have one corner, so one SPEF serves every timing
+corner. GDS, netlist and SPEF link to the final stage's files, the SDC files
+copy the frozen constraints, and each Liberty view lies beside the SDC that it
+was written with.

@@ -4,8 +4,8 @@ set modes {func shift}
 set corners {SS FF}
 
 # VIEWS
-# The partitions come in as the abstract and one timing view a mode and corner, written from
-# the placed partition. Only the shift views carry the scan ports' checks.
+# The partitions come in as the abstract and one timing view a mode and corner, each written
+# from the routed partition in a session of its own.
 set views_dir $project_dir/build/esc_codec/views
 set block_lefs [list $views_dir/esc_codec.lef]
 set block_libs [dict create \
