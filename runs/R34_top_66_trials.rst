@@ -35,7 +35,8 @@ Flat timing of R36 failed hold at FF on five channel inputs of ``u_codec0``
 (worst -1.7 ps, ``chan_rx1_data[27]`` into
 ``gen_rx_port[1].u_port.spare_data[27]``), where the top's own timing with
 the partition's views read +55.7 ps on the same path. The fast view's hold arc
-was 19 ps where the flat path asked for about 81 ps. The view session had
+was 11 to 19 ps (rise and fall at the smallest slew and load) where the flat
+path asked for about 81 ps. The view session had
 extracted the routed partition again, and that extraction's annotation left
 the clock latencies at FF about 35% short (92 ps to that register, against
 140 ps from the SPEF that the final stage writes). The final stage already
@@ -43,13 +44,13 @@ read its SPEF back for the same reason. A first guess, a hold margin of 14 ps
 at the top, left the flat miss at -2.1 ps and was dropped. The views are now
 written from the final SPEF:
 
-=========================================  =======================  =======================
-view                                       extracted in the session  final SPEF
-=========================================  =======================  =======================
-fast, shortest clock tree path             76.5 ps                  122.4 ps
-slow, longest clock tree path              173.9 ps                 248.8 ps
-fast, hold at ``chan_rx1_data[27]``        19.2 ps (fall 19.1)      see R37
-=========================================  =======================  =======================
+===================================  ========================  ===================
+view                                 extracted in the session  final SPEF
+===================================  ========================  ===================
+fast, shortest clock tree path       76.5 ps                   122.4 ps
+slow, longest clock tree path        173.9 ps                  248.8 ps
+fast, hold at ``chan_rx1_data[27]``  10.8 ps (fall 19.1)       55.8 ps (fall 64.5)
+===================================  ========================  ===================
 
 =====  ================================  ============  ==========  ========  ========
 run    change                            stage         overflow    WNS ps    hold ps

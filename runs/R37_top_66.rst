@@ -18,6 +18,22 @@ met everywhere::
     shift_ss      4569.8          0.0       17.4          0.0        0        0
     shift_ff      4734.3          0.0        7.9          0.0        0        0
 
+The worst paths are the same in every context, since the partition's own
+paths bind. Setup at SS is +38.5 ps inside each instance, into
+``u_decoder.gen_lane[7].u_lane.drain_data_q[1][3]``, and the thinnest hold is
++7.9 ps at FF on a scan path inside each decoder lane (``drain_data_q[0][8]``
+to ``drain_data_q[0][24]``), the same path as in the partition's own
+sign-off. At the ports:
+
+======================  ============  =========  ================  ==============  ================
+context                 internal WNS  hold (FF)  worst port setup  port            worst port hold
+======================  ============  =========  ================  ==============  ================
+u_codec0, SE, R0, near  +38.5         +7.9       +54.2             scan_in         +19.4 (egr_data)
+u_codec1, SW, MY, near  +38.5         +7.9       +54.0             chan_tx3_ready  +17.2 (egr_data)
+u_codec2, NE, R0, far   +38.5         +7.9       +45.8             scan_in         +15.3 (egr_data)
+u_codec3, NW, MY, far   +38.5         +7.9       +54.5             chan_tx3_ready  +16.7 (egr_data)
+======================  ============  =========  ================  ==============  ================
+
 Every partition port meets in all four contexts with the constraint set of
 commit ``848fd67`` unchanged (doc/budget_history.rst, On the final layout).
 The boundary skew at the port registers lies between -131.8 and +51.7 ps,
