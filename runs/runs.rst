@@ -359,3 +359,13 @@ beside this table.
      - 4,474 (all in SRAMs)
      - 132,240
      - R37's layout; drc and mutants listed, levels, goals and record failed on rows that went stale with the new outline (``R37_top_66.rst``)
+   * - R39
+     - both
+     - release run, ``make signoff``: partition SIGNOFF PASS, top SIGNOFF OPEN
+     - +23.1 / +48.9
+     - 0
+     - +7.8 / +8.4
+     - 0
+     - 0 / 4,474 (all in SRAMs)
+     - 25,531 / 132,240
+     - release 1.0 at commit ``0d76b25``, from a clean checkout; own checks 6 of 6 (``R39_release.rst``)

@@ -1,29 +1,29 @@
 name,figure,value
 chiffchaff_esc,bench_dec_lane_rate,0.9944
 chiffchaff_esc,bench_enc_lane_rate,0.9951
-chiffchaff_esc,cell_area_um2,10269.9
-chiffchaff_esc,core_area_um2,188957
-chiffchaff_esc,die_area_um2,188957
+chiffchaff_esc,cell_area_um2,9877.66
+chiffchaff_esc,core_area_um2,132240
+chiffchaff_esc,die_area_um2,132240
 chiffchaff_esc,excepted_endpoints,0
 chiffchaff_esc,exceptions,2
-chiffchaff_esc,hold_slack_ns,0.007552
+chiffchaff_esc,hold_slack_ns,0.008351
 chiffchaff_esc,period_ns,0.952
-chiffchaff_esc,power_mw,310.272
-chiffchaff_esc,setup_slack_ns,0.014703
-chiffchaff_esc,synth_cells,33412
+chiffchaff_esc,power_mw,303.556
+chiffchaff_esc,setup_slack_ns,0.048865
+chiffchaff_esc,synth_cells,33457
 chiffchaff_esc,timed_endpoints,82476
-chiffchaff_esc,wire_length_um,585617
+chiffchaff_esc,wire_length_um,509287
 esc_codec,bench_dec_lane_rate,0.9939
 esc_codec,bench_enc_lane_rate,0.9941
-esc_codec,cell_area_um2,11874.5
-esc_codec,core_area_um2,37556.2
-esc_codec,die_area_um2,37750.3
+esc_codec,cell_area_um2,11711.3
+esc_codec,core_area_um2,25531.2
+esc_codec,die_area_um2,25742.2
 esc_codec,excepted_endpoints,0
 esc_codec,exceptions,2
-esc_codec,hold_slack_ns,0.006894
+esc_codec,hold_slack_ns,0.007796
 esc_codec,period_ns,0.952
-esc_codec,power_mw,75.1348
-esc_codec,setup_slack_ns,0.010845
+esc_codec,power_mw,73.5596
+esc_codec,setup_slack_ns,0.023057
 esc_codec,synth_cells,71348
 esc_codec,timed_endpoints,54822
-esc_codec,wire_length_um,665265
+esc_codec,wire_length_um,542462
