@@ -806,8 +806,9 @@ level               share         at 0.7 V (TT)            path
 
 The drop is analysed at the typical corner, 0.7 V, with the workload's power.
 The partition's M5 straps are 0.216 um wide every 5.4 um, so that the current
-of each 5.4 um band reaches an M6 pin within 5.4 um. On the 45% outline it
-drops 0.67% (4.7 mV, runs R14 and R28).
+of each 5.4 um band reaches an M6 pin within 5.4 um. On the 66% outline it
+drops 0.64% (4.5 mV, runs R33 and R39), and the top 1.58% on VDD and 2.21% on
+VSS (15.5 mV), 2.84% over both levels on VSS.
 
 The partition's path is short and dense, from its own M6 pins to the rails,
 while the top carries the current of all four partitions and the spine from the
