@@ -369,3 +369,13 @@ beside this table.
      - 0 / 4,474 (all in SRAMs)
      - 25,531 / 132,240
      - release 1.0 at commit ``0d76b25``, from a clean checkout; own checks 6 of 6 (``R39_release.rst``)
+   * - R40
+     - both
+     - ``signoff run --release``: partition SIGNOFF PASS, top SIGNOFF FAIL on the two tool rows
+     - +23.1 / +48.9
+     - 0
+     - +7.8 / +8.4
+     - 0
+     - 0 / 4,474 (all in SRAMs)
+     - 25,531 / 132,240
+     - R39's build under the release bars, which take no open item (``R40_release_bars.rst``)
