@@ -14,11 +14,17 @@ minutes, without ``--record``).
 
 Global route had no overflow after five extra passes. The first routes
 overflowed by 6,660 tracks, against 151,030 for the first floorplan on
-nearly the same core (R04)::
+nearly the same core (R04):
 
-    [INFO GRT-9038] Overflow of the first routes: 6660 tracks on 3814 gcell edges, 946 edges short of tracks.
-    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (54.7, 68.4) (57.0, 70.7) um: 105% of what detailed routing can fill; 0.2% of the die is above 100%.
+==========================  ===============================================
+global route                R33
+==========================  ===============================================
+first routes                6,660 tracks over on 3,814 gcell edges
+after five extra passes     0 (1 track after the fourth)
+tightest place              (54.7, 68.4) to (57.0, 70.7) um, 105% of what
+                            detailed routing can fill
+die above 100%              0.2%
+==========================  ===============================================
 
 The tightest area lies at the mouth of the spine-end pairs, just east of
 them, where the ingress write bus, the egress read data and the near lanes'

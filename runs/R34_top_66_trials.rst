@@ -6,9 +6,9 @@ The top was built again around the R33 partition. Its floorplan, grid, pins
 and bump map are derived from the placed partitions, so the first tries ran
 the unchanged scripts and each failure pointed at one cause.
 
-R34 stopped in the power stage, at the grid check::
-
-    Error: run_stage.tcl, 14 power: the M8 band at 7.481999999999999 um beside a partition pin pair carries none, not VDD
+R34 stopped in the power stage, at the grid check of ``power.tcl``: the M8
+band at 7.48 um beside a partition pin pair carried no strap where VDD was
+expected.
 
 With the 11.88 um row channel the north pair stood 143.64 um above the south
 pair, 26.6 M8 pitches of 5.4 um, so the M8 bands met the two rows' supply pin
@@ -18,10 +18,8 @@ south pair, which makes the row channel 8.64 um (32 rows).
 
 R35 then placed and routed globally, but overflowed by 190,227 tracks, all of
 it horizontal and along the row channel (y = 120 to 140 um, over the die's
-whole width)::
-
-    [WARNING GRT-9012] 18% of the die asks for more than detailed routing can fill, up to 354% near (94.6, 95.8) um.
-    [ERROR GRT-0116] Global routing finished with congestion.
+whole width). The router counted 18% of the die above what detailed routing
+can fill, up to 354%, and stopped the stage.
 
 The spine had been sized at 66% like the partition: 49.68 um wide on a die
 272 um high. After the tree, repair added 40% more cells (33,480 to 47,219),
