@@ -3,11 +3,33 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# SPEED GRADES
+# The same RTL is hardened at two clocks on one floorplan. With no GRADE the flow builds the
+# 1.05 GHz grade (0.952 ns) in build/ with the constraints in constraints/ and the sign-off
+# configurations signoff/LEVEL.toml. GRADE=1200 builds the 1.2 GHz grade (0.833 ns) in
+# build/g1200 with the constraints in constraints/g1200, the settings in flow/LEVEL/g1200 on top
+# of the common ones, and signoff/LEVEL_1200.toml, so that neither grade's run touches the
+# other's files.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build
+SDC_DIR := constraints
+GRADE_SUFFIX :=
+DOC_IMAGES := doc/images
+else ifeq ($(GRADE),1200)
+BUILD := build/g1200
+SDC_DIR := constraints/g1200
+GRADE_SUFFIX := _1200
+DOC_IMAGES := doc/images/g1200
+else
+$(error GRADE is empty (1.05 GHz) or 1200)
+endif
+export GRADE BUILD SDC_DIR
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 THREADS ?= 4
-BUILD := build
 LEVELS := esc_codec chiffchaff_esc
 STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global_place 7_detail_place \
 	8_cts 9_repair_setup 10_repair_hold 11_global_route 12_detail_route 13_eco 14_fill 15_final
@@ -22,7 +44,7 @@ BLACKBOX_chiffchaff_esc = blackbox=esc_codec lib=$(BUILD)/esc_codec/views/esc_co
 SYNTH_EXTRA_chiffchaff_esc = $(BUILD)/esc_codec/views/esc_codec_slow.lib
 
 FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/scan.tcl flow/run_stage.tcl tools/hooks.tcl
-SDC = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+SDC = $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_shift.sdc
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a step's inputs, and is rewritten only when they change, so a
@@ -42,12 +64,12 @@ all: place images
 # SYNTHESIS
 define synth_rules
 $(BUILD)/$(1)/synth.inputs: FORCE $$(RTL_$(1)) $$(SYNTH_EXTRA_$(1))
-	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_EXTRA_$(1)) tools/synth.tcl flow/platform.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_EXTRA_$(1)) tools/synth.tcl flow/platform.tcl $(SDC_DIR)/$(1)_func.sdc)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@mkdir -p $(BUILD)/$(1)/logs
 	printf '%s\n' $$(abspath $$(RTL_$(1))) > $(BUILD)/$(1)/synth.f
-	$$(call synthesize,$(1),$(BUILD)/$(1)/synth.f,constraints/$(1)_func.sdc,$(BUILD)/$(1),$$(BLACKBOX_$(1))) \
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth.f,$(SDC_DIR)/$(1)_func.sdc,$(BUILD)/$(1),$$(BLACKBOX_$(1))) \
 		> $(BUILD)/$(1)/logs/synth.log 2>&1
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/$(1)/logs/synth.log
 
@@ -77,13 +99,16 @@ GDS_BLOCKS_chiffchaff_esc := esc_codec=$(abspath $(BUILD)/esc_codec/final/esc_co
 
 step_name = $(shell echo $(1) | sed 's/^[0-9]*_//')
 stage_number = $(firstword $(subst _, ,$(1)))
-settings_upto = $(foreach stage,$(wordlist 1,$(call stage_number,$(2)),$(STAGES)),$(wildcard flow/$(1)/settings/$(stage).tcl))
+settings_upto = $(foreach stage,$(wordlist 1,$(call stage_number,$(2)),$(STAGES)),$(wildcard flow/$(1)/settings/$(stage).tcl \
+	$(if $(GRADE),flow/$(1)/g$(GRADE)/$(stage).tcl)))
+# A level's configuration, and the grade's changes to it
+level_config = flow/$(1)/config.tcl $(if $(GRADE),$(wildcard flow/$(1)/g$(GRADE)/config.tcl))
 stage_script = $(firstword $(wildcard flow/$(1)/$(call step_name,$(2)).tcl) flow/stages/$(call step_name,$(2)).tcl)
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS TARGET,PREVIOUS CONTENT,INPUT VARIABLE)
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE $(3) $$(EXTRA_$(1))
-	$$(call stamp,$(4) $$(EXTRA_$(1)) $(FLOW_COMMON) flow/$(1)/config.tcl $(call settings_upto,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call SDC,$(1)))
+	$$(call stamp,$(4) $$(EXTRA_$(1)) $(FLOW_COMMON) $(call level_config,$(1)) $(call settings_upto,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call SDC,$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -112,7 +137,7 @@ final-$(1): $(BUILD)/$(1)/final/$(1).gds
 layout-$(1): $(BUILD)/$(1)/final/$(1).def
 layout: layout-$(1)
 final: final-$(1)
-final-image-$(1): doc/images/$(1).png
+final-image-$(1): $(DOC_IMAGES)/$(1).png
 floorplan: floorplan-$(1)
 place: place-$(1)
 images: image-$(1)
@@ -135,7 +160,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$(GDS_BL
 		-rd blocks="$$(GDS_BLOCKS_$(1))" > $(BUILD)/$(1)/logs/gds.log 2>&1
 
 # Picture of the routed layout for the documents, drawn at full scale and shrunk to 600 pixels
-doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/image.tcl flow/$(1)/config.tcl
+$(DOC_IMAGES)/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/image.tcl flow/$(1)/config.tcl
 	@mkdir -p $$(@D)
 	LEVEL=$(1) DEF=$$< IMAGE=$(BUILD)/$(1)/final/$(1).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
 		> $(BUILD)/$(1)/logs/final_image.log 2>&1
@@ -155,7 +180,7 @@ VIEW_SOURCE := $(if $(filter placed,$(VIEWS_FROM)),$(BUILD)/esc_codec/$(PLACED_S
 VIEW_SCRIPTS := flow/abstract.tcl flow/view_session.tcl flow/common.tcl flow/platform.tcl flow/scan.tcl tools/hooks.tcl
 
 $(BUILD)/esc_codec/views.inputs: FORCE $(VIEW_SOURCE)
-	$(call stamp,$(VIEW_SOURCE) $(VIEW_SCRIPTS) flow/esc_codec/config.tcl $(call SDC,esc_codec))
+	$(call stamp,$(VIEW_SOURCE) $(VIEW_SCRIPTS) $(call level_config,esc_codec) $(call SDC,esc_codec))
 
 $(VIEW_FILES) &: $(BUILD)/esc_codec/views.inputs
 	@mkdir -p $(VIEWS)
@@ -173,7 +198,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/chiffchaff_esc.lef $(TOP_VIEWS)/chiffchaff_esc_sl
 TOP_VIEW_SOURCE := $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.odb
 
 $(BUILD)/chiffchaff_esc/views.inputs: FORCE $(TOP_VIEW_SOURCE) $(VIEW_FILES)
-	$(call stamp,$(TOP_VIEW_SOURCE) $(VIEW_FILES) $(VIEW_SCRIPTS) flow/chiffchaff_esc/config.tcl $(call SDC,chiffchaff_esc))
+	$(call stamp,$(TOP_VIEW_SOURCE) $(VIEW_FILES) $(VIEW_SCRIPTS) $(call level_config,chiffchaff_esc) $(call SDC,chiffchaff_esc))
 
 $(TOP_VIEW_FILES) &: $(BUILD)/chiffchaff_esc/views.inputs
 	@mkdir -p $(TOP_VIEWS)
@@ -198,7 +223,7 @@ resolved_files = $(foreach view,$(RESOLVED_VIEWS),$(call resolved_sdc,$(1),$(vie
 define resolved_rules
 $(BUILD)/$(1)/resolved.inputs: FORCE $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef $$(RESOLVED_EXTRA_$(1))
 	$$(call stamp,$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef $$(RESOLVED_EXTRA_$(1)) $(RESOLVE_SCRIPTS) \
-		flow/$(1)/config.tcl $(call SDC,$(1)))
+		$(call level_config,$(1)) $(call SDC,$(1)))
 
 $(call resolved_files,$(1)) &: $(BUILD)/$(1)/resolved.inputs
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
@@ -223,7 +248,7 @@ $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1)
 	@mkdir -p $$(@D)
 	ln -sfn ../final/$$(@F) $$@
 
-$(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_shift.sdc: $(BUILD)/$(1)/views/%: constraints/%
+$(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_shift.sdc: $(BUILD)/$(1)/views/%: $(SDC_DIR)/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -274,7 +299,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+		signoff run signoff/$$level$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/$$level -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
 			2>&1 | tee $(SIGNOFF_LOGS)/$$level.txt || true; \
 	done
 	mkdir -p $(SIGNOFF_LOGS); \

@@ -7,7 +7,7 @@ file mkdir $out_dir
 # VIEW CONSTRAINTS
 # The view is written without the inputs' driving cells, which the model would otherwise
 # count into every arc, and without the derates, which the top applies to the view again.
-set source [open $project_dir/constraints/${level}_$mode.sdc]
+set source [open $sdc_dir/${level}_$mode.sdc]
 set text [read $source]
 close $source
 set kept [lmap line [split $text \n] {

@@ -6,11 +6,17 @@ source $project_dir/tools/hooks.tcl
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
-set build_dir $project_dir/build/$level
+# The speed grade (GRADE, empty for 1.05 GHz) chooses the build folder, the constraints and the
+# grade's own settings, which flow/LEVEL/gGRADE holds.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set build_root [file join $project_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]]
+set sdc_dir [file join $project_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]]
+set build_dir $build_root/$level
 file mkdir $build_dir/reports
 
 set threads 4
 source $flow_dir/$level/config.tcl
+if {$grade ne "" && [file exists $flow_dir/$level/g$grade/config.tcl]} { source $flow_dir/$level/g$grade/config.tcl }
 
 # LIBRARIES
 # Every mode's and corner's views are read once, and each scene names its own.
@@ -41,9 +47,9 @@ proc read_views {} {
 
 # Two modes, each timed at the slow corner for setup and at both corners for hold
 proc read_modes {} {
-    global modes corners level project_dir
+    global modes corners level sdc_dir
     foreach mode $modes {
-        read_sdc -mode $mode $project_dir/constraints/${level}_$mode.sdc
+        read_sdc -mode $mode $sdc_dir/${level}_$mode.sdc
     }
     foreach mode $modes {
         foreach corner $corners {

@@ -8,16 +8,19 @@ proc setting {name default} {
 }
 
 # INPUTS
-set build_dir $project_dir/build
+# The grade's build folder and constraints (BUILD and SDC_DIR, as the Makefile exports them)
+set build_dir [file join $project_dir [setting BUILD build]]
+set grade_sdc_dir [file join $project_dir [setting SDC_DIR constraints]]
+set grade_suffix [expr {[setting GRADE ""] eq "" ? "" : "_[setting GRADE {}]"}]
 set top_netlist [setting TOP_NETLIST $build_dir/chiffchaff_esc/final/chiffchaff_esc.v]
 set top_source [setting TOP_SOURCE "final netlist"]
 set top_spef [setting TOP_SPEF $build_dir/chiffchaff_esc/final/chiffchaff_esc.spef]
 set part_netlist [setting PART_NETLIST $build_dir/esc_codec/final/esc_codec.v]
 set part_spef [setting PART_SPEF $build_dir/esc_codec/final/esc_codec.spef]
 set out_dir [setting OUT $build_dir/flat]
-set top_sdc_dir [setting SDC_DIR $project_dir/constraints]
-set part_sdc [setting PART_SDC $project_dir/constraints/esc_codec_func.sdc]
-set part_toml [setting PART_TOML $project_dir/signoff/esc_codec.toml]
+set top_sdc_dir $grade_sdc_dir
+set part_sdc [setting PART_SDC $grade_sdc_dir/esc_codec_func.sdc]
+set part_toml [setting PART_TOML $project_dir/signoff/esc_codec$grade_suffix.toml]
 set skew_modes {func}
 file mkdir $out_dir
 

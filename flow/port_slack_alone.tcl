@@ -8,10 +8,13 @@ proc setting {name default} {
 }
 
 # INPUTS
-set build_dir $project_dir/build
+# The grade's build folder and constraints (BUILD and SDC_DIR, as the Makefile exports them)
+set build_dir [file join $project_dir [setting BUILD build]]
+set grade_sdc_dir [file join $project_dir [setting SDC_DIR constraints]]
+set grade_suffix [expr {[setting GRADE ""] eq "" ? "" : "_[setting GRADE {}]"}]
 set netlist [setting PART_NETLIST $build_dir/esc_codec/final/esc_codec.v]
 set spef [setting PART_SPEF $build_dir/esc_codec/final/esc_codec.spef]
-set sdc [setting PART_SDC $project_dir/constraints/esc_codec_func.sdc]
+set sdc [setting PART_SDC $grade_sdc_dir/esc_codec_func.sdc]
 set out_dir [setting OUT $build_dir/flat/alone]
 set started [clock milliseconds]
 file mkdir $out_dir

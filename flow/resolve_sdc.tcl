@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] view_session.tcl]
 
-set frozen constraints/${level}_$mode.sdc
+set frozen [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/${level}_$mode.sdc
 set out_dir $build_dir/views
 set resolved $out_dir/${level}_${mode}_${view}_resolved.sdc
 file mkdir $out_dir $build_dir/logs

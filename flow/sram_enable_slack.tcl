@@ -17,7 +17,7 @@ set_thread_count $threads
 if {$number < 8} { set ::clock_tree_built 0 }
 source $rc_script
 if {[info exists clock_wire_layer]} { set_wire_rc -clock -layer $clock_wire_layer }
-read_sdc $project_dir/constraints/${level}_$mode.sdc
+read_sdc $sdc_dir/${level}_$mode.sdc
 set spef [file rootname $::env(INPUT)].spef
 if {[file exists $spef]} {
     read_spef $spef

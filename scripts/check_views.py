@@ -632,8 +632,10 @@ class Level:
         self.level = level
         self.args = args
         self.failures = 0
-        self.project = os.path.dirname(os.path.abspath(args.build))
+        self.project = ROOT
         self.views = os.path.join(args.build, level, "views")
+        # The build folder as the Makefile names it (build, or a grade's folder under it)
+        self.build_name = os.path.relpath(os.path.abspath(args.build), ROOT)
 
     def problem(self, text):
         self.failures += 1
@@ -768,7 +770,7 @@ class Level:
         with open(stamp) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) == 2 and words[1].startswith(f"build/{PARTITION}/views/"):
+                if len(words) == 2 and words[1].startswith(f"{self.build_name}/{PARTITION}/views/"):
                     recorded[words[1]] = words[0]
         if not recorded:
             self.problem(f"{shown(stamp)} names no view of {PARTITION}")
@@ -813,8 +815,6 @@ def main():
     if unknown:
         parser.error(f"no level {unknown[0]}; the levels are {', '.join(LEVELS)}")
     args.levels = args.levels or list(LEVELS)
-    global PROJECT
-    PROJECT = os.path.dirname(os.path.abspath(args.build))
 
     failures = 0
 

@@ -4,6 +4,7 @@
 # stage names and the resolved SDC's) come from the Makefile, which includes this file after
 # setting them.
 BUILD ?= build
+SDC_DIR ?= constraints
 LEVELS ?= esc_codec chiffchaff_esc
 FLOORPLAN_STAGE ?= 5_scan
 PLACED_STAGE ?= 7_detail_place
@@ -79,7 +80,7 @@ check-port-clocks:
 # Both levels' view sets, each against its routed DEF, the partition's Liberty against flat
 # timing's port rows, and the partition's views against those the top was built with.
 check-views:
-	python3 scripts/check_views.py --build $(BUILD) --flat $(FLAT_OUT)/port_arcs.tsv --top-stamp $(BUILD)/chiffchaff_esc/$(FINAL_STAGE).inputs \
+	python3 scripts/check_views.py --build $(BUILD) --constraints $(SDC_DIR) --flat $(FLAT_OUT)/port_arcs.tsv --top-stamp $(BUILD)/chiffchaff_esc/$(FINAL_STAGE).inputs \
 		--rc-rules $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Each level's frozen and resolved SDC, timed on the final layout one mode and corner a session
@@ -98,7 +99,7 @@ endef
 # $(call resolved_sessions,LEVEL MODE CORNER)
 resolved_sessions = $(call resolved_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
 define resolved_pair
-$(call endpoint_slack,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$(RESOLVED_CHECK_OUT)/$(1)_$(2)_$(3).frozen)
+$(call endpoint_slack,$(1),$(2),$(3),$(SDC_DIR)/$(1)_$(2).sdc,$(RESOLVED_CHECK_OUT)/$(1)_$(2)_$(3).frozen)
 $(call endpoint_slack,$(1),$(2),$(3),$(call resolved_sdc,$(1),$(2):$(3)),$(RESOLVED_CHECK_OUT)/$(1)_$(2)_$(3).resolved)
 
 endef
@@ -119,7 +120,7 @@ check-resolved-sdc-selftest:
 	@mkdir -p $(SELFTEST_OUT)
 	sed 's/-max 155 \[get_ports {rst_n /-max 156 [get_ports {rst_n /' $(call resolved_sdc,esc_codec,func:SS) > $(SELFTEST_SDC)
 	if cmp -s $(call resolved_sdc,esc_codec,func:SS) $(SELFTEST_SDC); then echo "the edit changed nothing"; exit 1; fi
-	$(call endpoint_slack,esc_codec,func,SS,constraints/esc_codec_func.sdc,$(SELFTEST_OUT)/esc_codec_func_SS.frozen)
+	$(call endpoint_slack,esc_codec,func,SS,$(SDC_DIR)/esc_codec_func.sdc,$(SELFTEST_OUT)/esc_codec_func_SS.frozen)
 	$(call endpoint_slack,esc_codec,func,SS,$(SELFTEST_SDC),$(SELFTEST_OUT)/esc_codec_func_SS.resolved)
 	if python3 scripts/check_resolved_sdc.py --dir $(SELFTEST_OUT) esc_codec:func:SS > $(SELFTEST_OUT)/check.log; then \
 		cat $(SELFTEST_OUT)/check.log; echo "the check passed a resolved SDC with a changed budget"; exit 1; fi
