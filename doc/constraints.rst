@@ -168,3 +168,90 @@ their floorplan budgets there and are timed in the shift mode.
 
 The sign-off configuration of the partition holds the same figures under
 ``[[timing.port]]``.
+
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade hardens the same RTL at 833 ps on the same floorplan, with
+its own constraint set in ``constraints/g1200`` (``make GRADE=1200``). The
+1.05 GHz set above stays frozen as it is. The grade's clocks, modes,
+uncertainty, derates, drives and loads are those of the 1.05 GHz set; the top's
+port budgets are the specification's, 475 ps for the host ports and the reset
+and 400 ps for the channel ports, which the grade does not change.
+
+Reference register
+------------------
+
+The 1.05 GHz set counts every port delay from the mean clock arrival at the
+registers, and each timer and corner finds the register nearest that mean for
+itself, so the resolved SDC of one corner may name another register than the
+next. The grade's set names one register a level, in every mode, corner and
+timer:
+
+============  =====================================================================
+level         reference pin
+============  =====================================================================
+partition     ``u_decoder.gen_lane[2].u_lane.drain_data_q[0][14]$_DFFE_PP_/CLK``
+top           ``g_lane[1].u_egress.in_packet$_DFFE_PP_/CLK``
+============  =====================================================================
+
+The partition's register was 1.7 ps (SS) and 1.4 ps (FF) before the mean
+clock arrival of the routed partition of run R45, the top's was the one nearest
+the mean at TT in R45's routed top. Before the clock tree is built the clock is
+ideal and the reference adds nothing. Once the tree is built (the flow sets
+``clock_tree_built``), a missing register stops the run, so a changed name
+can't fall back to the clock alone unseen.
+
+Partition budgets at 833 ps
+---------------------------
+
+A path across the partition edge now has 833 - 30 = 803 ps. The floorplan is
+that of the 1.05 GHz grade, so its delays outside the partition (the spine's
+and the top's wires, buffers and logic up to the partition pin) and inside it
+(from the pin to the partition's register) are taken as the routed assembly of
+run R45 measured them at 952 ps: outside, each group's largest measured
+outside delay over the four contexts (``scripts/rebudget.py`` with zero
+margins, R45's flat timing against the partition alone); inside, its worst bit
+timed alone, 922 ps less the 1.05 GHz budget less the bit's own setup slack at
+SS. Each group gets the outside delay plus half of what the two leave of
+803 ps; where they leave less than nothing, each side must find half of the
+shortfall. ``scripts/grade_budget.py`` makes the table from the two measured
+tables, which are kept in ``runs/g1200``:
+
+.. code-block:: none
+
+   python3 scripts/grade_budget.py --measured runs/g1200/R45_rebudget_measured.tsv \
+       --alone runs/g1200/R45_port_bits_alone.tsv --sdc constraints/esc_codec_func.sdc \
+       --old-period 952 --period 833 \
+       --groups spine_inputs spine_handshakes spine_outputs channel_inputs channel_outputs
+
+=====================================  ===  =======  ==============  ==========  ======
+ports                                  dir  outside  inside          remainder   budget
+=====================================  ===  =======  ==============  ==========  ======
+``rst_n``, ``ing_*``, ``egr_ready``    in   223.9    613.5 (rst_n)   -34.4       207
+``ing_ready``, ``egr_valid``           out  533.5    185.5           84.0        576
+``ing_credit*``, ``egr_*`` data        out  128.2    240.1           434.7       346
+``chan_*``                             in   490.8    363.5           -51.3       465
+``chan_*``                             out  443.3    222.1           137.6       512
+=====================================  ===  =======  ==============  ==========  ======
+
+All figures in ps, maximum delays. Two groups start short. The reset fans out
+to every register through a buffer tree, 613.5 ps in R45, where the 1.05 GHz
+budget left it 153 ps of slack and nothing shortened it. The channel inputs
+carry the top's 400 ps outside the die, which neither side can shorten, and
+``chan_rx0_valid`` reached its registers through 363.5 ps of the partition's
+logic at 952 ps, 24.5 ps inside its budget. Both are paths that the grade's
+synthesis and repair must shorten; the rebudget after the first routed
+assembly shows whether they did.
+
+The minimum delays hold the other side's earliest change, which the period
+does not move, so they stay those of the 1.05 GHz set: -40 ps for the spine
+inputs, 18 ps for the spine outputs, -30 and -26 ps for the channel inputs and
+outputs. The scan ports carry no data in the functional mode and keep floorplan
+budgets, the half split of 803 ps between the first floorplan's spine-side
+estimates above: 513 ps for ``scan_in`` and 526 ps for ``scan_out``.
+
+The grade's sign-off configuration of the partition holds the same figures
+under ``[[timing.port]]``. These are estimates; the grade's set is rebudgeted
+once from flat timing of its first routed assembly and then frozen
+(``doc/budget_history_1200.rst``).
