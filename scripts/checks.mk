@@ -156,3 +156,21 @@ sram-enables:
 		|| { tail -n 5 $(SRAM_ENABLE_OUT)/$(subst /,_,$(firstword $(subst :, ,$(case))))_$(lastword $(subst :, ,$(case))).log; exit 1; }; \
 		grep "^sram enables" $(SRAM_ENABLE_OUT)/$(subst /,_,$(firstword $(subst :, ,$(case))))_$(lastword $(subst :, ,$(case))).log;)
 .PHONY: sram-enables
+
+# PATH CLASSES
+# A report, not a check: the worst setup path of each class (the lane loop's two stages, the
+# SRAM paths, the partition's ports; the top's host ports, the spine's paths to and from the
+# partitions, the spine alone and the channel ports), with its logic levels, wire and cell
+# delay and SLVT cells, on each level's placed and final database, functional mode at SS.
+PATH_CLASS_OUT ?= $(BUILD)/path_classes
+PATH_CLASS_STAGES ?= $(PLACED_STAGE) final
+path_class_input = $(BUILD)/$(1)/$(if $(filter final,$(2)),final/$(1),$(2)).odb
+path-classes:
+	@mkdir -p $(PATH_CLASS_OUT)
+	@rm -f $(PATH_CLASS_OUT)/*.tsv
+	$(foreach level,$(LEVELS),$(foreach stage,$(PATH_CLASS_STAGES),LEVEL=$(level) STAGE=check MODE=func CORNER=SS \
+		INPUT=$(call path_class_input,$(level),$(stage)) OUT=$(PATH_CLASS_OUT)/$(level)_$(stage)_SS \
+		$(call layout,flow/path_classes.tcl) > $(PATH_CLASS_OUT)/$(level)_$(stage)_SS.log 2>&1 \
+		|| { tail -n 5 $(PATH_CLASS_OUT)/$(level)_$(stage)_SS.log; exit 1; }; \
+		echo "$(level) $(stage):"; grep "^path class" $(PATH_CLASS_OUT)/$(level)_$(stage)_SS.log;))
+.PHONY: path-classes
