@@ -194,6 +194,8 @@ if {[info exists top_reference_pin]} {
         lassign $values spine all mean
         out [format "                 %s: %d spine registers of %d, mean %.1f ps" $corner $spine $all $mean]
     }
+} elseif {[info exists ::reference_pin]} {
+    out "port delays      count from $::reference_pin, the register that the top's SDC names"
 } else {
     out "port delays      count from the clock edge, since no spine register has a propagated clock arrival"
 }

@@ -39,6 +39,18 @@ def sdc_sections(path):
     return sections
 
 
+# The other lines of a named reference register's block in the PORT BUDGETS section
+REFERENCE_LINES = (
+    r"set\s+reference_pin\s+\{[^{}]+\}",
+    r"if \{\[llength \[get_pins -quiet \$reference_pin\]\]\} \{",
+    r"\} elseif \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{",
+    r"error \"the reference register \$reference_pin is missing\"",
+    r"\} else \{",
+    r"\}",
+    r"if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{ set_propagated_clock \[all_clocks\] \}",
+)
+
+
 def read_budgets(path):
     """Port groups and, per group and command, the -min and -max delays in ps."""
     sections = sdc_sections(path)
@@ -63,6 +75,13 @@ def read_budgets(path):
         match = re.fullmatch(r"set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]", text)
         if match:
             references.add(match.group(1))
+            continue
+        # A named reference register, and the clock alone before the tree is built
+        match = re.fullmatch(r"set\s+(\w+)\s+\[list -clock \w+( -reference_pin \[get_pins \$reference_pin\])?\]", text)
+        if match:
+            references.add(match.group(1))
+            continue
+        if any(re.fullmatch(pattern, text) for pattern in REFERENCE_LINES):
             continue
         words = text.split()
         if len(words) < 3 or words[0] not in COMMANDS.values() or not words[-1].startswith("$"):
