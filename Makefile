@@ -270,10 +270,10 @@ views:
 # The floorplan check runs on both placed levels, and once on a partition whose banks all stand
 # R0, which it must refuse.
 check-floorplan: $(BUILD)/esc_codec/$(PLACED_STAGE).def $(BUILD)/chiffchaff_esc/$(PLACED_STAGE).def
-	python3 scripts/check_floorplan.py esc_codec
-	python3 scripts/check_floorplan.py chiffchaff_esc
+	python3 scripts/check_floorplan.py esc_codec --build $(BUILD)
+	python3 scripts/check_floorplan.py chiffchaff_esc --build $(BUILD)
 	sed '/fakeram_256x64 + FIXED/s/) FN ;/) N ;/' $(BUILD)/esc_codec/$(PLACED_STAGE).def > $(BUILD)/esc_codec/turned_banks.def
-	if python3 scripts/check_floorplan.py esc_codec --placed $(BUILD)/esc_codec/turned_banks.def \
+	if python3 scripts/check_floorplan.py esc_codec --build $(BUILD) --placed $(BUILD)/esc_codec/turned_banks.def \
 		> $(BUILD)/esc_codec/turned_banks.log; then \
 		echo "the floorplan check passed banks that face away from their pin channels"; exit 1; fi
 	grep "FAIL" $(BUILD)/esc_codec/turned_banks.log

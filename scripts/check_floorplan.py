@@ -300,12 +300,13 @@ def main():
     parser.add_argument("--floorplan", help="DEF after the floorplan stages")
     parser.add_argument("--placed", help="placed DEF")
     parser.add_argument("--chains", help="scan chain list of the placement")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder of the levels")
     arguments = parser.parse_args()
-    build = os.path.join(ROOT, "build", arguments.level)
+    build = os.path.join(arguments.build, arguments.level)
     floorplan = Design(arguments.floorplan or os.path.join(build, "5_scan.def"))
     placed = Design(arguments.placed or os.path.join(build, "7_detail_place.def"))
     values = settings(arguments.level)
-    sizes = master_sizes(glob.glob(os.path.join(ROOT, "build", "esc_codec", "views", "*.lef")))
+    sizes = master_sizes(glob.glob(os.path.join(arguments.build, "esc_codec", "views", "*.lef")))
 
     check = Check()
     if arguments.level == "esc_codec":

@@ -115,17 +115,20 @@ check-resolved-sdc:
 # both the port delays and the endpoint slacks that moved.
 SELFTEST_OUT := $(BUILD)/check_resolved_selftest
 SELFTEST_SDC := $(SELFTEST_OUT)/esc_codec_func_slow_edited.sdc
+SELFTEST_BUDGET := $(shell sed -n 's/^set_input_delay .*-max \([0-9]*\) \$$spine_inputs$$/\1/p' $(SDC_DIR)/esc_codec_func.sdc)
+SELFTEST_EDITED := $(shell echo $$(( $(or $(SELFTEST_BUDGET),0) + 1 )))
 check-resolved-sdc-selftest:
 	@rm -rf $(SELFTEST_OUT)
 	@mkdir -p $(SELFTEST_OUT)
-	sed 's/-max 155 \[get_ports {rst_n /-max 156 [get_ports {rst_n /' $(call resolved_sdc,esc_codec,func:SS) > $(SELFTEST_SDC)
+	@test -n "$(SELFTEST_BUDGET)" || { echo "no spine input budget in $(SDC_DIR)/esc_codec_func.sdc"; exit 1; }
+	sed 's/-max $(SELFTEST_BUDGET) \[get_ports {rst_n /-max $(SELFTEST_EDITED) [get_ports {rst_n /' $(call resolved_sdc,esc_codec,func:SS) > $(SELFTEST_SDC)
 	if cmp -s $(call resolved_sdc,esc_codec,func:SS) $(SELFTEST_SDC); then echo "the edit changed nothing"; exit 1; fi
 	$(call endpoint_slack,esc_codec,func,SS,$(SDC_DIR)/esc_codec_func.sdc,$(SELFTEST_OUT)/esc_codec_func_SS.frozen)
 	$(call endpoint_slack,esc_codec,func,SS,$(SELFTEST_SDC),$(SELFTEST_OUT)/esc_codec_func_SS.resolved)
 	if python3 scripts/check_resolved_sdc.py --dir $(SELFTEST_OUT) esc_codec:func:SS > $(SELFTEST_OUT)/check.log; then \
 		cat $(SELFTEST_OUT)/check.log; echo "the check passed a resolved SDC with a changed budget"; exit 1; fi
 	cat $(SELFTEST_OUT)/check.log
-	grep -q "^FAIL esc_codec/func/SS: .* port delays differ, first set_input_delay -max of .* is 156.0000 ps resolved and 155.0000 ps frozen" \
+	grep -q "^FAIL esc_codec/func/SS: .* port delays differ, first set_input_delay -max of .* is $(SELFTEST_EDITED).0000 ps resolved and $(SELFTEST_BUDGET).0000 ps frozen" \
 		$(SELFTEST_OUT)/check.log
 	grep -q "^FAIL esc_codec/func/SS: setup slack of .* endpoints differs by more than" $(SELFTEST_OUT)/check.log
 
@@ -174,3 +177,27 @@ path-classes:
 		|| { tail -n 5 $(PATH_CLASS_OUT)/$(level)_$(stage)_SS.log; exit 1; }; \
 		echo "$(level) $(stage):"; grep "^path class" $(PATH_CLASS_OUT)/$(level)_$(stage)_SS.log;))
 .PHONY: path-classes
+
+# REFERENCE REGISTER
+# The 1.2 GHz grade's SDC counts port delays from one named register a level, and sign-off
+# from the mean clock arrival. Each level's final layout, functional mode at SS, TT and FF, one
+# corner a session, must keep that register within 5 ps of the mean, the guard band that both
+# levels' budgets carry. The check must refuse a table with an offset beyond it.
+REFERENCE_OUT ?= $(BUILD)/check_reference
+REFERENCE_CORNERS := SS TT FF
+check-reference-offset:
+	@rm -rf $(REFERENCE_OUT)
+	@mkdir -p $(REFERENCE_OUT)
+	$(foreach level,$(LEVELS),$(foreach corner,$(REFERENCE_CORNERS),LEVEL=$(level) STAGE=check MODE=func CORNER=$(corner) \
+		INPUT=$(BUILD)/$(level)/final/$(level).odb OUT=$(REFERENCE_OUT)/$(level)_$(corner) \
+		$(call layout,flow/reference_offset.tcl) > $(REFERENCE_OUT)/$(level)_$(corner).log 2>&1 \
+		|| { tail -n 5 $(REFERENCE_OUT)/$(level)_$(corner).log; exit 1; };))
+	python3 scripts/check_reference_offset.py $(foreach level,$(LEVELS),$(foreach corner,$(REFERENCE_CORNERS),$(REFERENCE_OUT)/$(level)_$(corner).tsv))
+
+check-reference-offset-selftest: check-reference-offset
+	sed '$$s/\t[-0-9.]*$$/\t-5.10/' $(REFERENCE_OUT)/esc_codec_SS.tsv > $(REFERENCE_OUT)/edited.tsv
+	if python3 scripts/check_reference_offset.py $(REFERENCE_OUT)/edited.tsv > $(REFERENCE_OUT)/selftest.log; then \
+		cat $(REFERENCE_OUT)/selftest.log; echo "the check passed an offset of -5.1 ps"; exit 1; fi
+	cat $(REFERENCE_OUT)/selftest.log
+	grep -q "^FAIL edited: .* is -5.1 ps from the mean" $(REFERENCE_OUT)/selftest.log
+.PHONY: check-reference-offset check-reference-offset-selftest
