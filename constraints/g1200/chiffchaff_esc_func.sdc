@@ -23,7 +23,10 @@ set_load 10 [concat $host_outputs $scan_outputs $channel_outputs]
 
 # PORT BUDGETS
 # The host buffer sits across the die, the LDPC engines just beyond the die edge. The reset
-# comes in beside the host ports and takes their budget.
+# comes in beside the host ports and takes their budget. Every budget is 5 ps wider than the
+# specification's on both sides, because sign-off counts it from the mean clock arrival and
+# this file from the named register below, which must stay within 5 ps of that mean at every
+# corner (make check-reference-offset).
 # Budgets count from the clock arrival at one named register, the same register in every mode,
 # corner and timer: a spine egress register, the one nearest the mean clock arrival at TT in the
 # 1.05 GHz grade's routed top. Before the tree is built the clock is ideal and the register
@@ -36,24 +39,26 @@ if {[llength [get_pins -quiet $reference_pin]]} {
 } else {
     set outside [list -clock clk]
 }
+# With the tree built the clocks are propagated, so that the budgets follow it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-set_input_delay {*}$outside -max 475 [concat $host_inputs $reset_input]
-set_input_delay {*}$outside -min 0 [concat $host_inputs $reset_input]
-set_output_delay {*}$outside -max 475 $host_outputs
-set_output_delay {*}$outside -min 0 $host_outputs
+set_input_delay {*}$outside -max 480 [concat $host_inputs $reset_input]
+set_input_delay {*}$outside -min -5 [concat $host_inputs $reset_input]
+set_output_delay {*}$outside -max 480 $host_outputs
+set_output_delay {*}$outside -min -5 $host_outputs
 
 # Nothing samples the scan ports in this mode, because the tester strobes them in the shift
 # mode only. They get 100 ps outside, which keeps each chain's last wire, from the north-west
 # partition to the south edge, within one cycle.
-set_input_delay {*}$outside -max 100 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 100 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$outside -max 105 $scan_inputs
+set_input_delay {*}$outside -min -5 $scan_inputs
+set_output_delay {*}$outside -max 105 $scan_outputs
+set_output_delay {*}$outside -min -5 $scan_outputs
 
-set_input_delay {*}$outside -max 400 $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
-set_output_delay {*}$outside -max 400 $channel_outputs
-set_output_delay {*}$outside -min 0 $channel_outputs
+set_input_delay {*}$outside -max 405 $channel_inputs
+set_input_delay {*}$outside -min -5 $channel_inputs
+set_output_delay {*}$outside -max 405 $channel_outputs
+set_output_delay {*}$outside -min -5 $channel_outputs
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -17,8 +17,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 10 $data_outputs
 
 # PORT BUDGETS
-# A fifth of the shift period outside, far above any path of the floorplan. Hold as in the
-# functional mode.
+# A fifth of the shift period outside, far above any path of the floorplan, 5 ps wider on both
+# sides for the named register's offset from the mean clock arrival. Hold as in the functional
+# mode.
 # Budgets count from the clock arrival at one named register, the same register in every mode,
 # corner and timer: a spine egress register, the one nearest the mean clock arrival at TT in the
 # 1.05 GHz grade's routed top. Before the tree is built the clock is ideal and the register
@@ -31,11 +32,13 @@ if {[llength [get_pins -quiet $reference_pin]]} {
 } else {
     set outside [list -clock clk]
 }
+# With the tree built the clocks are propagated, so that the budgets follow it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-set_input_delay {*}$outside -max 2000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 2000 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_input_delay {*}$outside -max 2005 $data_inputs
+set_input_delay {*}$outside -min -5 $data_inputs
+set_output_delay {*}$outside -max 2005 $data_outputs
+set_output_delay {*}$outside -min -5 $data_outputs
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

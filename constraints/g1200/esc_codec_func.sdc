@@ -22,10 +22,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 4 [concat $spine_handshakes $spine_outputs $scan_outputs $channel_outputs]
 
 # PORT BUDGETS
-# The 1.2 GHz grade's budgets, estimated for 833 ps from the outside and inside delays that the
-# same floorplan measured at 952 ps, each side given half of what is left (doc/constraints.rst,
-# 1.2 GHz grade). Minimum delays hold the other side's earliest change and are those of the
-# 1.05 GHz grade.
+# The 1.2 GHz grade's budgets, set once from flat timing of the grade's first routed assembly
+# (run R54) and frozen (doc/constraints.rst, 1.2 GHz grade).
 # Budgets count from the clock arrival at one named register, the same register in every mode,
 # corner and timer: a decoder lane register near the middle of the partition, within 2 ps of
 # the mean clock arrival at SS and FF in the 1.05 GHz grade's routed partition. Before the tree
@@ -39,25 +37,27 @@ if {[llength [get_pins -quiet $reference_pin]]} {
 } else {
     set outside [list -clock clk]
 }
+# With the tree built the clocks are propagated, so that the budgets follow it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-set_input_delay {*}$outside -max 207 $spine_inputs
-set_input_delay {*}$outside -min -40 $spine_inputs
-set_output_delay {*}$outside -max 576 $spine_handshakes
-set_output_delay {*}$outside -min 18 $spine_handshakes
-set_output_delay {*}$outside -max 346 $spine_outputs
-set_output_delay {*}$outside -min 18 $spine_outputs
+set_input_delay {*}$outside -max 219 $spine_inputs
+set_input_delay {*}$outside -min 34 $spine_inputs
+set_output_delay {*}$outside -max 451 $spine_handshakes
+set_output_delay {*}$outside -min -35 $spine_handshakes
+set_output_delay {*}$outside -max 136 $spine_outputs
+set_output_delay {*}$outside -min -73 $spine_outputs
 
-# The scan ports carry no data in this mode, so they keep floorplan budgets, the half split of
-# 803 ps between the spine-side estimates of the 1.05 GHz grade's first floorplan.
-set_input_delay {*}$outside -max 513 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 526 $scan_outputs
-set_output_delay {*}$outside -min -30 $scan_outputs
+# The scan ports carry no data in this mode, but their chains reach the first scan flop
+# through a lockup latch in half a cycle, which the flat run showed the partition must meet.
+set_input_delay {*}$outside -max 614 $scan_inputs
+set_input_delay {*}$outside -min 438 $scan_inputs
+set_output_delay {*}$outside -max 509 $scan_outputs
+set_output_delay {*}$outside -min -48 $scan_outputs
 
-set_input_delay {*}$outside -max 465 $channel_inputs
-set_input_delay {*}$outside -min -30 $channel_inputs
-set_output_delay {*}$outside -max 512 $channel_outputs
-set_output_delay {*}$outside -min -26 $channel_outputs
+set_input_delay {*}$outside -max 488 $channel_inputs
+set_input_delay {*}$outside -min -11 $channel_inputs
+set_output_delay {*}$outside -max 456 $channel_outputs
+set_output_delay {*}$outside -min -37 $channel_outputs
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -32,6 +32,8 @@ if {[llength [get_pins -quiet $reference_pin]]} {
 } else {
     set outside [list -clock clk]
 }
+# With the tree built the clocks are propagated, so that the budgets follow it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
