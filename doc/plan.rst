@@ -967,6 +967,128 @@ Cell mix
 
 SLVT cells are at most 28% of the cells of each level, and LVT is not limited.
 
+
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade hardens the same RTL at 833 ps (SS, 0.63 V, 100 C) on the
+same partition outline and die. Its constraints are derived beside the
+1.05 GHz set (Timing constraints, 1.2 GHz grade), and the flow builds it with
+``make GRADE=1200`` in a build folder of its own.
+
+Timing plan
+-----------
+
+At 833 ps every register-to-register path has 119 ps less than at 952 ps. We
+built both levels at the new period through placement, with scan flops, clock
+gates, the OCV derates and the uncertainty in, from the present floorplans
+(runs R51 and R52), and read the worst path of each class of path
+(``make path-classes``, functional mode at SS). Before the tree is built the
+clock is ideal and the wires are estimated from the placement.
+
+.. list-table:: Worst setup path of each class at placement
+   :header-rows: 1
+   :widths: 22 9 8 9 52
+
+   * - class
+     - slack, ps
+     - levels
+     - wire, ps
+     - worst path
+   * - lane loop, stage 1
+     - +43.8
+     - 21
+     - 12.9
+     - decoder lane 6, ``step_count[0]`` to ``update_width[8]``
+   * - lane loop, stage 2
+     - +43.1
+     - 22
+     - 2.0
+     - encoder lane 2, ``update_low[0]`` to ``absorbed[1][10]``
+   * - SRAM read
+     - +238.0
+     - 3
+     - 133.0
+     - decode bank 3 read data to the egress FIFO
+   * - SRAM address and write data
+     - +509.4
+     - 3
+     - 31.6
+     - encode bank 1 address register to the SRAM
+   * - partition inputs
+     - +52.9
+     - 10
+     - 4.7
+     - ``chan_tx1_ready`` to the channel port's data register
+   * - partition outputs
+     - +66.8
+     - 2
+     - 11.6
+     - a lane register to ``scan_out[0]``
+   * - top, host inputs
+     - +95.0
+     - 5
+     - 7.9
+     - ``host_in_valid`` to the host input register
+   * - top, host outputs
+     - +141.5
+     - 2
+     - 2.4
+     - host output register to ``host_out_data[35]``
+   * - top, spine to partitions
+     - +154.0
+     - 2
+     - 15.3
+     - the reset pipe to ``u_codec3/rst_n``
+   * - top, partitions to spine
+     - +162.9
+     - 8
+     - 8.0
+     - ``u_codec0/ing_ready`` to the ingress lane's credit register
+   * - top, scan chains across the edges
+     - +45.1
+     - 3
+     - 35.9
+     - lockup latch to ``u_codec2/scan_in[6]``
+   * - top, spine alone
+     - +111.9
+     - 13
+     - 38.2
+     - egress lane read pointer to the host output register
+
+The lane loop's two stages are the deepest logic, 21 and 22 levels against
+the 18 and 14 that the first plan estimated (Lane loop timing), and almost all
+of their delay is in cells, so wire and placement move them little. The SRAM
+paths keep more than 200 ps, and the ports and the spine more than 40 ps.
+The top's partition paths are timed here with views of the placed partition.
+
+The changes that close each class, in order of cost:
+
+#. Placement and sizing. The flow's repair, which may swap any logic cell to
+   SLVT, meets every class at placement with at least 43 ps. The clock tree
+   then takes most of that back. The partition fell from +43.1 to +8.4 ps at
+   the tree (R51), and its repair and routing ended at +13.6 ps. At the top,
+   the tree put the host input registers and the lockup latches ahead of the
+   named reference register (Timing constraints, Reference register) and fell
+   from +45.1 to -45.8 ps, which repair, global routing and the ECO stage
+   recovered to +6.1 ps (R52). No class needed more.
+#. SLVT. At the end of R51 the partition has 10.4% SLVT cells against the 28%
+   allowed, of which the lane loops take 7.5 points, repair and remapped cells
+   without a unit 2.1 and the ports 0.7. The top has 3.7%, 2.7 points in
+   repair cells and 0.7 in the host ports (``scripts/slvt_by_unit.py``).
+#. Floorplan. No move is needed, so the outline of 195.37 x 131.76 um, the
+   die and the pin positions of the 1.05 GHz grade stand.
+#. RTL. No change is needed. The two-cycle lane loop and the spine's latency
+   are as in the 1.05 GHz grade, which keeps the RTL of release 1.1.
+
+The grade's margins are thin where the clock tree and the ports meet: the
+channel inputs, which carry the top's 400 ps outside the die, the host
+inputs, whose registers the top's tree clocks ahead of the reference
+register, and the scan chains, which cross each partition edge in half a
+cycle through a lockup latch. The flat timing of the first assembly and the
+rebudget that followed it (Timing constraints, 1.2 GHz grade) are the check
+on those.
+
 Reset
 =====
 

@@ -36,8 +36,14 @@ if {$number >= 8} {
 # CLASSES
 # Name, then the -from, -through or -to arguments of the search. A class that finds no path
 # stops the run, so that a renamed register can't drop a class unseen.
-proc pins_of {cells direction} {
-    get_pins -quiet -of_objects $cells -filter "direction == $direction"
+proc pins_of {cells direction {scan 0}} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $cells -filter "direction == $direction"] {
+        set name [get_property $pin lib_pin_name]
+        if {$name in {clk scan_en}} continue
+        if {[string match scan_* $name] == $scan} { lappend found $pin }
+    }
+    return $found
 }
 set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
 if {$level eq "esc_codec"} {
@@ -52,14 +58,16 @@ if {$level eq "esc_codec"} {
         "any"                      {}]
 } else {
     set codecs [get_cells {u_codec*}]
-    set spine_registers [all_registers -cells]
+    set spine_registers [lmap cell [all_registers -cells] { if {[string match u_codec* [get_full_name $cell]]} continue; set cell }]
     set classes [list \
         "host inputs"              [list -from [get_ports {host_in_valid host_in_data* host_in_first host_in_last host_out_ready rst_n}]] \
         "host outputs"             [list -to [get_ports {host_in_ready host_in_credit* host_out_valid host_out_data* host_out_first host_out_last}]] \
-        "spine to partitions"      [list -from $spine_registers -to [pins_of $codecs input]] \
-        "partitions to spine"      [list -from [pins_of $codecs output] -to $spine_registers] \
+        "spine to partitions"      [list -from $spine_registers -through [pins_of $codecs input]] \
+        "partitions to spine"      [list -through [pins_of $codecs output] -to $spine_registers] \
+        "scan chains across edges" [list -through [concat [pins_of $codecs input 1] [pins_of $codecs output 1]]] \
         "spine internal"           [list -from $spine_registers -to $spine_registers] \
-        "channel ports"            [list -through [get_ports {chan_*}]] \
+        "channel inputs"           [list -from [get_ports {chan_tx*_ready chan_rx*_valid chan_rx*_data* chan_rx*_first chan_rx*_last}]] \
+        "channel outputs"          [list -to [get_ports {chan_tx*_valid chan_tx*_data* chan_tx*_first chan_tx*_last chan_rx*_ready}]] \
         "any"                      {}]
 }
 
