@@ -27,6 +27,7 @@ set die_height [expr {(2 * $partition_rows + $channel_rows) * $row_height}]
 
 set spine_width [expr {max($spine_min_width, $spine_area / $spine_utilization / $die_height)}]
 set spine_width [expr {$site_width * ceil($spine_width / $site_width)}]
+if {[info exists spine_width_fixed]} { set spine_width $spine_width_fixed }
 set strip [expr {$site_width * round($strip_width / $site_width)}]
 set partition_sites [expr {ceil($partition_width / $site_width)}]
 set die_width [expr {2 * $strip + $spine_width + 2 * $partition_sites * $site_width}]
