@@ -21,6 +21,9 @@ BUILD := build/g1200
 SDC_DIR := constraints/g1200
 GRADE_SUFFIX := _1200
 DOC_IMAGES := doc/images/g1200
+# Boundary skew bars from the grade's rebudget (Timing constraints, 1.2 GHz grade)
+PORT_CLOCK_EARLY_BAR := 130
+PORT_CLOCK_LATE_BAR := 60
 else
 $(error GRADE is empty (1.05 GHz) or 1200)
 endif

@@ -251,7 +251,71 @@ outputs. The scan ports carry no data in the functional mode and keep floorplan
 budgets, the half split of 803 ps between the first floorplan's spine-side
 estimates above: 513 ps for ``scan_in`` and 526 ps for ``scan_out``.
 
-The grade's sign-off configuration of the partition holds the same figures
-under ``[[timing.port]]``. These are estimates; the grade's set is rebudgeted
-once from flat timing of its first routed assembly and then frozen
-(``doc/budget_history_1200.rst``).
+These were estimates for the grade's first routed assembly.
+
+Guard band for the reference register
+-------------------------------------
+
+Sign-off counts a budget from the mean clock arrival at the registers, and the
+grade's SDC counts it from the named register, so the two differ by that
+register's offset from the mean. On the first assembly the offsets were +2.6,
++0.4 and -0.8 ps in the partition at SS, TT and FF, and -2.6, -0.2 and
++0.8 ps at the top. Every budget therefore carries a guard band of 5 ps. The
+top's budgets are the specification's, so its SDC is 5 ps stricter on both
+sides (480 ps and -5 ps for the host ports and the reset, 405 ps and -5 ps for
+the channel ports, 105 and -5 ps for the scan ports, 2,005 and -5 ps in the
+shift mode). The partition's budgets are its own, so its sign-off
+configuration holds each of them 5 ps wider than its SDC. ``make GRADE=1200
+check-reference-offset`` times each level's final layout one corner a session
+and fails if the named register lies more than 5 ps from the mean at any of
+SS, TT and FF.
+
+Rebudget from flat timing
+-------------------------
+
+The grade's first routed assembly (runs R51 and R52) was timed flat with
+both levels' netlists and SPEFs, and the partition alone with its own SDC, as
+for the 1.05 GHz set (run R54). All ports met but one bit: ``scan_in[6]`` of
+``u_codec2``, whose chain reaches its first scan flop from a lockup latch at
+the partition edge in half a cycle, missed by 8.6 ps in the functional mode.
+The scan inputs' floorplan budget (513 ps) was 91 ps short of what the latch
+and the top's wire take, and the partition had spent the difference.
+
+The rules are those of the 1.05 GHz rebudget, with a setup margin of 10 ps in
+place of 60. At 833 ps the channel inputs leave 9 ps of flat slack, so a
+60 ps margin would hand the partition a budget that no repair reaches. The
+top is at its final floorplan, so the margin only has to cover the top's
+rebuild on the rebudgeted partition. The hold margin stays 20 ps. This time the scan ports are rebudgeted too, since
+the flat run showed the partition must meet their half-cycle paths. Only the
+scan inputs' minimum stays at 0 ps. The rule would give 438 ps, but sign-off's
+configuration holds the loosest budget of all inputs as one window, which each
+group's own entry may only tighten, and a scan minimum of 438 ps above the
+spine inputs' maximum of 219 ps leaves no window. The scan inputs carry no data
+in this mode, so the stricter figure costs only a few hold buffers.
+
+.. code-block:: none
+
+   make GRADE=1200 flat-timing port-slack-alone
+   python3 scripts/rebudget.py --flat build/g1200/flat/port_bits.tsv \
+       --alone build/g1200/flat/alone/port_bits_alone.tsv \
+       --sdc constraints/g1200/esc_codec_func.sdc --setup-margin 10 --hold-margin 20
+
+=====================================  ======  ==============  ==============  ==============
+ports                                  dir     before, ps      measured, ps    frozen, ps
+=====================================  ======  ==============  ==============  ==============
+``rst_n``, ``ing_*``, ``egr_ready``    in      -40 / 207       53.8 / 209.1    34 / 219
+``ing_ready``, ``egr_valid``           out     18 / 576        -14.8 / 441.2   -35 / 451
+``ing_credit*``, ``egr_*`` data        out     18 / 346        -53.2 / 126.4   -73 / 136
+``chan_*``                             in      -30 / 465       8.9 / 477.9     -11 / 488
+``chan_*``                             out     -26 / 512       -16.9 / 445.9   -37 / 456
+``scan_in``                            in      0 / 513         458.4 / 604.4   0 / 614
+``scan_out``                           out     -30 / 526       -28.0 / 498.6   -48 / 509
+=====================================  ======  ==============  ==============  ==============
+
+Each pair is minimum / maximum delay outside the partition, counted from the
+named register. The spine's inputs and the channel inputs moved by less than
+13 ps, which the estimates had right. The handshake and data outputs came
+back 135 ps and 220 ps below the estimates, which took the outside delays of
+the 1.05 GHz assembly, where the spine's paths had slack and were left long.
+The partition gets that time. The grade's set is frozen with these budgets. The sign-off configuration of the
+grade's partition holds them 5 ps wider, as above.

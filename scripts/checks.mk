@@ -74,7 +74,8 @@ check-ir-split:
 		--top $(BUILD)/signoff/chiffchaff_esc/report.json
 
 check-port-clocks:
-	python3 scripts/check_port_clocks.py --report $(FLAT_OUT)/port_clocks.tsv
+	python3 scripts/check_port_clocks.py --report $(FLAT_OUT)/port_clocks.tsv \
+		$(if $(PORT_CLOCK_EARLY_BAR),--early-bar $(PORT_CLOCK_EARLY_BAR)) $(if $(PORT_CLOCK_LATE_BAR),--late-bar $(PORT_CLOCK_LATE_BAR))
 
 # HAND-OFF VIEWS
 # Both levels' view sets, each against its routed DEF, the partition's Liberty against flat

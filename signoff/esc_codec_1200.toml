@@ -38,13 +38,13 @@ reason = "a channel frame is exactly 4,995 words from its _first word, so the po
 # The functional budgets of the grade's partition SDC (constraints/g1200), set once from flat
 # timing, each 5 ps wider on both sides: sign-off counts them from the mean clock arrival and
 # the SDC from its named register, which must stay within 5 ps of that mean at every corner
-# (make check-reference-offset). "*" holds the spine-side data budgets and each named entry
-# sets its group's.
+# (make check-reference-offset). "*" holds the loosest minimum and maximum of all groups, and
+# each named entry tightens it to its group's.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.039, 0.214]
-output_ns = [-0.068, 0.131]
+output_ns = [-0.030, 0.131]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
@@ -64,6 +64,26 @@ modes = ["func"]
 input_ns = [0.039, 0.214]
 
 [[timing.port]]
+name = "ing_credit*"
+modes = ["func"]
+output_ns = [-0.068, 0.131]
+
+[[timing.port]]
+name = "egr_data"
+modes = ["func"]
+output_ns = [-0.068, 0.131]
+
+[[timing.port]]
+name = "egr_first"
+modes = ["func"]
+output_ns = [-0.068, 0.131]
+
+[[timing.port]]
+name = "egr_last"
+modes = ["func"]
+output_ns = [-0.068, 0.131]
+
+[[timing.port]]
 name = "ing_ready"
 modes = ["func"]
 output_ns = [-0.030, 0.446]
@@ -76,7 +96,7 @@ output_ns = [-0.030, 0.446]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.443, 0.609]
+input_ns = [0.005, 0.609]
 output_ns = [-0.043, 0.504]
 
 [[timing.port]]

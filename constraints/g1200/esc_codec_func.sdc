@@ -49,8 +49,10 @@ set_output_delay {*}$outside -min -73 $spine_outputs
 
 # The scan ports carry no data in this mode, but their chains reach the first scan flop
 # through a lockup latch in half a cycle, which the flat run showed the partition must meet.
+# Their minimum stays at the floorplan's 0 ps, since sign-off's budgets allow no input
+# minimum above the spine inputs'.
 set_input_delay {*}$outside -max 614 $scan_inputs
-set_input_delay {*}$outside -min 438 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 509 $scan_outputs
 set_output_delay {*}$outside -min -48 $scan_outputs
 
