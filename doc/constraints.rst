@@ -317,5 +317,11 @@ named register. The spine's inputs and the channel inputs moved by less than
 13 ps, which the estimates had right. The handshake and data outputs came
 back 135 ps and 220 ps below the estimates, which took the outside delays of
 the 1.05 GHz assembly, where the spine's paths had slack and were left long.
-The partition gets that time. The grade's set is frozen with these budgets. The sign-off configuration of the
+The partition gets that time. The grade's set is frozen with these budgets.
+
+Across the boundary the first assembly's clock skew ran from 119.7 ps with the
+capture before the launch (``ing_valid`` of ``u_codec3``) to 40.4 ps with the
+capture after it (``egr_data``). ``make GRADE=1200 check-port-clocks`` holds
+every later assembly of the grade within the setup margin beyond the first and
+the hold margin beyond the second, from -130 to +60 ps. The sign-off configuration of the
 grade's partition holds them 5 ps wider, as above.
