@@ -296,6 +296,10 @@ clean:
 # run there, and check-ir-split reads both.
 SIGNOFF_LOGS := $(BUILD)/signoff/release
 SIGNOFF_CHECKS := flat-timing own-checks check-views check-resolved-sdc check-floorplan scan-esc_codec scan-chiffchaff_esc
+# The 1.2 GHz grade's SDC name their reference registers, which must stay within the guard band
+ifneq ($(GRADE),)
+SIGNOFF_CHECKS += check-reference-offset
+endif
 
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) final-esc_codec views-esc_codec final-chiffchaff_esc views-chiffchaff_esc
