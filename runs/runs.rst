@@ -439,3 +439,113 @@ beside this table.
      - 0 / 4,422 (all in SRAMs)
      - 25,531 / 132,240
      - R45's build under the release bars, which take no open item (``R46_release_bars.rst``)
+   * - R47
+     - esc_codec
+     - 1.2 GHz grade, GDS with the first constraint set
+     - +3.9
+     - 0
+     - +6.6
+     - 0
+     - not kept
+     - 25,531
+     - stages 9 to 12 ran with ideal clocks; the ECO stage added 4,664 cells (``R47_grade_first_build.rst``)
+   * - R48
+     - chiffchaff_esc
+     - 1.2 GHz grade, detailed placement on placed partition views
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 132,240
+     - first read of the top's path classes (``R51_grade_assembly.rst``)
+   * - R49
+     - chiffchaff_esc
+     - 1.2 GHz grade, GDS on R47's views
+     - -3.6
+     - not kept
+     - +8.3
+     - 0
+     - not kept
+     - 132,240
+     - host output clock gate enable missed after two ECO rounds (``R47_grade_first_build.rst``)
+   * - R50
+     - esc_codec
+     - 1.2 GHz grade, sign-off of R47, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,531
+     - stopped after 16 groups once R47's ideal clocks were found (``R47_grade_first_build.rst``)
+   * - R51
+     - esc_codec
+     - 1.2 GHz grade, GDS with propagated clocks
+     - +13.6
+     - 0
+     - +7.8
+     - 0
+     - not kept
+     - 25,531
+     - 84,239 cells, 10.4% SLVT (``R51_grade_assembly.rst``)
+   * - R52
+     - chiffchaff_esc
+     - 1.2 GHz grade, GDS on R51's views
+     - +6.1
+     - 0
+     - +8.1
+     - 0
+     - not kept
+     - not kept
+     - die 0.11 um wider than 1.05 GHz; 3.7% SLVT (``R51_grade_assembly.rst``)
+   * - R53
+     - esc_codec
+     - 1.2 GHz grade, sign-off of R51: SIGNOFF FAIL
+     - +17.9
+     - 0
+     - +7.4
+     - 0
+     - passed
+     - 25,531
+     - sdc (reference offset), power and ir (0.952 ns workload), record (``R51_grade_assembly.rst``)
+   * - R54
+     - both
+     - 1.2 GHz grade, flat timing of R51 and R52
+     - -8.6
+     - -9
+     - +7.8
+     - n/a
+     - n/a
+     - n/a
+     - ``u_codec2/scan_in[6]``; rebudget from it (``R51_grade_assembly.rst``)
+   * - R55
+     - esc_codec
+     - 1.2 GHz grade, GDS on the rebudgeted set
+     - +7.2
+     - 0
+     - +7.7
+     - 0
+     - not kept
+     - 25,531
+     - scan input minimum 438 ps, later set back to 0 (``R51_grade_assembly.rst``)
+   * - R56
+     - chiffchaff_esc
+     - 1.2 GHz grade, GDS on R55's views
+     - +5.7
+     - 0
+     - +8.0
+     - 0
+     - not kept
+     - 132,240
+     - on R55's views (``R51_grade_assembly.rst``)
+   * - R57
+     - both
+     - 1.2 GHz grade, flat timing of R55 and R56
+     - +5.7
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - every port met in all four contexts (``R51_grade_assembly.rst``)
