@@ -75,6 +75,11 @@ step xcheck_esc_codec make xcheck-esc_codec
 step xcheck_chiffchaff_esc make xcheck-chiffchaff_esc
 
 # LAYOUT AT FULL SIZE, THROUGH ROUTING AND EXTRACTION
+# The 1.2 GHz grade's layout of both levels runs beside the 1.05 GHz one, in its own build
+# folder and at the same pinned thread count as its release run, and is joined below.
+mkdir -p build/check
+make GRADE=1200 THREADS=8 layout >build/check/grade_layout.log 2>&1 &
+grade_layout_pid=$!
 step layout make THREADS=8 layout
 step floorplan make check-floorplan
 step early_esc_codec early_step esc_codec
@@ -104,6 +109,26 @@ step views make views
 step check_views make check-views
 step check_resolved_sdc make check-resolved-sdc
 step check_resolved_sdc_selftest make check-resolved-sdc-selftest
+
+# 1.2 GHZ GRADE
+# Its layout to the routed and extracted database, its floorplan, cell ceilings, SLVT share and
+# bump sources, flat timing of both levels in all four contexts, boundary skew and the named
+# reference registers. Its sign-off runs, views and scan simulations run only in the release run
+# (make signoff GRADE=1200). The bump check takes the grade's partition power from its sign-off
+# run (R61: 55.734 mW), as the top's configuration does.
+grade_partition_mw=55.73
+step grade_layout wait "$grade_layout_pid"
+step grade_floorplan make GRADE=1200 check-floorplan
+step grade_routed_esc_codec python3 scripts/check_routed.py esc_codec --reports build/g1200/esc_codec/reports
+step grade_routed_chiffchaff_esc python3 scripts/check_routed.py chiffchaff_esc --reports build/g1200/chiffchaff_esc/reports
+step grade_utilization make GRADE=1200 check-utilization
+step grade_slvt make GRADE=1200 check-slvt
+step grade_bumps python3 scripts/bump_sources.py --check --def build/g1200/chiffchaff_esc/final/chiffchaff_esc.def \
+    --lef build/g1200/esc_codec/views/esc_codec.lef --toml signoff/chiffchaff_esc_1200.toml --partition-mw "$grade_partition_mw"
+step grade_flat_timing make GRADE=1200 flat-timing
+step grade_flat_slack python3 scripts/check_flat_slack.py --summary build/g1200/flat/summary.tsv
+step grade_port_clocks make GRADE=1200 check-port-clocks
+step grade_reference_offset make GRADE=1200 check-reference-offset-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then
