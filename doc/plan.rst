@@ -1089,6 +1089,122 @@ cycle through a lockup latch. The flat timing of the first assembly and the
 rebudget that followed it (Timing constraints, 1.2 GHz grade) are the check
 on those.
 
+At the end
+----------
+
+The frozen set was built again from the committed files, the partition in
+run R58 and the top on its views in run R60, and timed flat across both levels
+in run R62. The table gives each class's worst setup slack at placement in the
+plan's runs (R51 and R52) and in these, and on the final layouts of these,
+functional mode at SS with extracted parasitics (``make GRADE=1200
+path-classes``).
+
+.. list-table:: Worst setup slack of each class, ps
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - class
+     - placed, R51 and R52
+     - placed, R58 and R60
+     - final, R58 and R60
+     - final levels, SLVT cells
+   * - lane loop, stage 1
+     - +43.8
+     - +45.4
+     - +13.8
+     - 16, 5
+   * - lane loop, stage 2
+     - +43.1
+     - +46.5
+     - +35.0
+     - 20, 12
+   * - SRAM read
+     - +238.0
+     - +240.5
+     - +243.4
+     - 3, 0
+   * - SRAM address and write data
+     - +509.4
+     - +521.1
+     - +333.1
+     - 8, 0
+   * - SRAM clock gate enables
+     - not read
+     - +569.9
+     - +370.6
+     - (``make GRADE=1200 sram-enables``)
+   * - partition inputs
+     - +52.9
+     - +50.6
+     - +8.0
+     - 8, 3
+   * - partition outputs
+     - +66.8
+     - +47.5
+     - +7.7
+     - 6, 0
+   * - top, host inputs
+     - +95.0
+     - +64.4
+     - +14.7
+     - 9, 7
+   * - top, host outputs
+     - +141.5
+     - +101.9
+     - +68.8
+     - 3, 0
+   * - top, spine to partitions
+     - +154.0
+     - +153.1
+     - +109.4
+     - 2, 0
+   * - top, partitions to spine
+     - +162.9
+     - +93.8
+     - +93.9
+     - 11, 2
+   * - top, scan chains across the edges
+     - +45.1
+     - +70.7
+     - +25.7
+     - 2, 2
+   * - top, spine alone
+     - +111.9
+     - +67.2
+     - +66.7
+     - 13, 6
+   * - top, channel inputs
+     - not read
+     - +121.9
+     - +36.1
+     - 1, 1
+   * - top, channel outputs
+     - not read
+     - +145.9
+     - +111.7
+     - 1, 0
+
+The partition's ports and the lane loop's first stage bind, and the tree takes
+about 30 ps from each. Nothing beyond placement, sizing and SLVT was needed:
+the partition ends with 8.6% SLVT cells, 6.2 points of them in the lane loops,
+2.0 in repair and remapped cells and 0.5 in the ports, and the top with 3.5%,
+2.0 points in repair cells and 1.2 in the host ports (``scripts/slvt_by_unit.py``
+on the final DEFs). The RTL stays release 1.1's, and the lane loop's first
+stage, at +13.8 ps with 16 levels, is the margin that rests on it.
+
+The SRAM clock gates' enables, a class of their own one cycle from their
+register, keep 370.6 ps of setup at SS and 75.2 ps of hold at FF on the final
+partition. In the shift mode (10 ns) the scan paths bind on hold only: flat
+timing across both levels gives +10.8 ps at SS and +7.7 ps at FF in the shift
+mode, the same worst hold as the functional mode, and more than 4.5 ns of
+setup.
+
+The final levels' own stage reports give +7.7 ps setup and +7.7 ps hold for
+the partition (83,480 cells) and +14.7 ps and +8.8 ps for the top (42,120
+cells), and flat timing +7.4 ps and +7.7 ps, with every partition port met in
+all four contexts (Port budget history, 1.2 GHz grade). The sign-off figures
+of the grade's release run are in the README.
+
 Reset
 =====
 
