@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of partition and top against their shares.")
     parser.add_argument("--partition", default=os.path.join(ROOT, "build/signoff/esc_codec/report.json"))
     parser.add_argument("--top", default=os.path.join(ROOT, "build/signoff/chiffchaff_esc/report.json"))
+    parser.add_argument("--suffix", default="", help="the speed grade's suffix of the configuration names, such as _1200")
     args = parser.parse_args()
 
     failures = 0
@@ -54,8 +55,8 @@ def main():
         except (OSError, ValueError) as error:
             item(False, f"{level}: {path}: {error}")
             continue
-        if name != level:
-            item(False, f"{level}: {path} is the report of {name!r}")
+        if name != level + args.suffix:
+            item(False, f"{level}: {path} is the report of {name!r}, not of {level + args.suffix!r}")
             continue
         levels[level] = drops
         print(f"INFO {level}: {path} judged {', '.join(layouts) or 'no DEF that it names'}")

@@ -71,7 +71,7 @@ check-slvt:
 
 check-ir-split:
 	python3 scripts/check_ir_split.py --partition $(BUILD)/signoff/esc_codec/report.json \
-		--top $(BUILD)/signoff/chiffchaff_esc/report.json
+		--top $(BUILD)/signoff/chiffchaff_esc/report.json $(if $(GRADE_SUFFIX),--suffix $(GRADE_SUFFIX))
 
 check-port-clocks:
 	python3 scripts/check_port_clocks.py --report $(FLAT_OUT)/port_clocks.tsv \

@@ -37,3 +37,23 @@ def test_reports_swapped_fail(run_check, case):
     status, output = split(run_check, case, "ir_top_good.json", "ir_codec_good.json")
     assert status != 0
     assert "is the report of" in output
+
+
+def test_grade_reports_pass_with_their_suffix(run_check, case):
+    status, output = run_check("check_ir_split.py", "--partition", case("ir_codec_good_1200.json"),
+                               "--top", case("ir_top_good_1200.json"), "--suffix", "_1200")
+    assert status == 0, output
+    assert "PASS VSS total" in output
+
+
+def test_grade_reports_fail_without_suffix(run_check, case):
+    status, output = split(run_check, case, "ir_codec_good_1200.json", "ir_top_good_1200.json")
+    assert status != 0
+    assert "is the report of 'esc_codec_1200', not of 'esc_codec'" in output
+
+
+def test_other_grade_reports_fail_with_suffix(run_check, case):
+    status, output = run_check("check_ir_split.py", "--partition", case("ir_codec_good.json"),
+                               "--top", case("ir_top_good.json"), "--suffix", "_1200")
+    assert status != 0
+    assert "is the report of 'esc_codec', not of 'esc_codec_1200'" in output
