@@ -38,7 +38,9 @@ dict for {clock_name pins} $reference {
     }
     dict set reference $clock_name [lindex $pins 0]
     puts "reference pin of $clock_name at $corner: [lindex $pins 0]"
-    puts "mean clock arrival: [format %.3f [mean_clock_arrival $clock_name]] ps"
+    if {[llength [info commands mean_clock_arrival]]} {
+        puts "mean clock arrival: [format %.3f [mean_clock_arrival $clock_name]] ps"
+    }
     report_arrival [get_pins [lindex $pins 0]]
 }
 
@@ -85,13 +87,60 @@ proc expand {text} {
 set channel [open $project_dir/$frozen]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
-set kept {}
+
+# A set of the 1.2 GHz grade names its reference register in a word variable, and chooses the
+# port delays' clock words in one if command: the register once it exists, which must be the
+# pin that the timer holds, and the clock alone before the tree. On the final layout the first
+# branch holds. A second if command propagates the clocks once the tree is built. Any other
+# command over several lines, or any other if, stops the run.
+set commands {}
+set pending ""
 foreach line $lines {
+    if {$pending eq "" && [regexp {^\s*(#|$)} $line]} {
+        lappend commands $line
+        continue
+    }
+    set pending [expr {$pending eq "" ? $line : "$pending\n$line"}]
+    if {[info complete $pending]} {
+        lappend commands $pending
+        set pending ""
+    }
+}
+if {$pending ne ""} { error "resolve_sdc: $frozen ends inside a command: $pending" }
+
+set named_pins {}
+set kept {}
+foreach line $commands {
     if {[regexp {^\s*(#|$)} $line]} {
         lappend kept $line
         continue
     }
-    if {![info complete $line]} { error "resolve_sdc: $frozen: a command over several lines: $line" }
+    if {[regexp {^\s*set\s+(\w+)\s+\{([^\{\}]*)\}\s*$} $line -> name value]} {
+        dict set named_pins $name $value
+        continue
+    }
+    if {[regexp {^\s*if\s} $line]} {
+        set one_line [regsub -all {\s+} $line " "]
+        set branch {^if \{\[llength \[get_pins -quiet \$(\w+)\]\]\} \{ set (\w+) \[list -clock (\w+) -reference_pin \[get_pins \$\1\]\] \} elseif \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{ error "[^"]*" \} else \{ set \2 \[list -clock \3\] \}$}
+        if {[regexp $branch $one_line -> pin_name name clock_name]} {
+            if {![dict exists $named_pins $pin_name]} { error "resolve_sdc: \$$pin_name is not set" }
+            if {![dict exists $reference $clock_name]} { error "resolve_sdc: no port delay names a reference pin of $clock_name" }
+            set pin [dict get $named_pins $pin_name]
+            if {$pin ne [dict get $reference $clock_name]} {
+                error "resolve_sdc: the timer holds [dict get $reference $clock_name] as the reference pin of $clock_name, not $pin"
+            }
+            dict set groups $name [list words "-clock $clock_name -reference_pin \[get_pins {$pin}\]"]
+            continue
+        }
+        if {$one_line eq {if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }}} {
+            if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+                lappend kept "set_propagated_clock \[all_clocks\]"
+            }
+            continue
+        }
+        error "resolve_sdc: $frozen: an if command that the resolver does not know: $one_line"
+    }
+    if {![info complete $line] || [string first \n $line] >= 0} { error "resolve_sdc: $frozen: a command over several lines: $line" }
     if {[regexp {^\s*source\s} $line]} continue
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock_name]} {
         if {![dict exists $reference $clock_name]} { error "resolve_sdc: no port delay names a reference pin of $clock_name" }
@@ -110,7 +159,8 @@ foreach line $lines {
 
 # A section comment whose commands all went, the port groups', goes with them.
 set tidy [list "# Written by flow/resolve_sdc.tcl from $frozen on the final layout of $level at $corner." \
-    "# The reference pin is the register clock pin nearest the mean clock arrival at $corner alone." ""]
+    [expr {[dict size $named_pins] ? "# The reference pin is the register that the frozen SDC names, in every corner." \
+        : "# The reference pin is the register clock pin nearest the mean clock arrival at $corner alone."}] ""]
 set block {}
 foreach line $kept {
     if {[regexp {^\s*#} $line]} {
@@ -130,7 +180,7 @@ set kept [concat $tidy $block]
 foreach line $kept {
     if {[regexp {^\s*(#|$)} $line]} continue
     set bare [regsub -all {\{[^\{\}]*\}} $line {}]
-    if {[regexp {\$|\{\*\}|\m(source|set|concat|at_mean_arrival|mean_clock_arrival)\M} $bare]} {
+    if {[regexp {\$|\{\*\}|\m(source|set|if|concat|at_mean_arrival|mean_clock_arrival)\M} $bare]} {
         error "resolve_sdc: left unresolved: $line"
     }
 }
