@@ -306,7 +306,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/$$level -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+		signoff run signoff/$${level}$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/$$level -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
 			2>&1 | tee $(SIGNOFF_LOGS)/$$level.txt || true; \
 	done
 	mkdir -p $(SIGNOFF_LOGS); \
