@@ -492,6 +492,18 @@ def stamp_of(path):
     return f"{status.st_size} bytes, {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime(status.st_mtime))}"
 
 
+def project_of(build):
+    """The project's root: the folder that holds the folder named build on the build folder's path
+    (build, or a grade's folder such as build/g1200)."""
+    path = os.path.abspath(build)
+    while os.path.basename(path) != "build":
+        parent = os.path.dirname(path)
+        if parent == path:
+            return os.path.dirname(os.path.abspath(build))
+        path = parent
+    return os.path.dirname(path)
+
+
 def check_flat_run(run, project, problem):
     """Flat timing must have read the final netlist and extracted parasitics as they stand."""
     for key in ("part_netlist", "part_parasitics"):
@@ -632,10 +644,10 @@ class Level:
         self.level = level
         self.args = args
         self.failures = 0
-        self.project = ROOT
+        self.project = project_of(args.build)
         self.views = os.path.join(args.build, level, "views")
         # The build folder as the Makefile names it (build, or a grade's folder under it)
-        self.build_name = os.path.relpath(os.path.abspath(args.build), ROOT)
+        self.build_name = os.path.relpath(os.path.abspath(args.build), self.project)
 
     def problem(self, text):
         self.failures += 1
@@ -815,6 +827,8 @@ def main():
     if unknown:
         parser.error(f"no level {unknown[0]}; the levels are {', '.join(LEVELS)}")
     args.levels = args.levels or list(LEVELS)
+    global PROJECT
+    PROJECT = project_of(args.build)
 
     failures = 0
 
