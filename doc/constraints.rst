@@ -325,3 +325,10 @@ capture after it (``egr_data``). ``make GRADE=1200 check-port-clocks`` holds
 every later assembly of the grade within the setup margin beyond the first and
 the hold margin beyond the second, from -130 to +60 ps. The sign-off configuration of the
 grade's partition holds them 5 ps wider, as above.
+
+Both levels were rebuilt on the frozen set (runs R58 and R60, and again in the
+grade's release run R67). Flat timing of the rebuilt assembly met every port
+in all four contexts, worst +7 ps of setup at ``scan_in`` of ``u_codec2`` and
+29 ps of hold (R62; Port budget history, 1.2 GHz grade), the boundary skew
+ran from -123.3 to +48.1 ps, and the named registers lay within 3.1 ps of the
+mean clock arrival at both levels.

@@ -400,3 +400,132 @@ The review found no failing case in these points:
 - The port budgets and the timing views. The mean clock arrival of the
   budgets leaves out macros and clock gates, and the SRAM paths stay inside
   the partition, so the views change only through the tree's latency.
+
+1.2 GHz grade
+=============
+
+The timing plan of the 1.2 GHz grade (Design plan, 1.2 GHz grade) was
+reviewed against the floorplan, the power and the scan shift mode, with the
+grade's first assembly (runs R51 and R52), its partition's first sign-off run
+(R53) and its flat timing (R54) at hand. It gave cases 35 to 46. Cases 35 to
+37 and 39 to 41 are serious, and each has a run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 35
+     - The partition was closed against budgets estimated from the 1.05 GHz
+       assembly before any assembly of the grade existed. Its own sign-off
+       passes whatever the budgets are, so it says nothing about whether the
+       top meets them at 833 ps.
+     - high
+     - The budgets were set again once from flat timing of the first routed
+       assembly (R54) and frozen, both levels were rebuilt on the frozen set,
+       and the rebuilt assembly is judged by flat timing in all four contexts
+       (Timing constraints, 1.2 GHz grade).
+     - Flat timing of the final assembly (R62, and in the release run R67), all ports in all four contexts
+       (Budget history of the 1.2 GHz grade, after the rebudget)
+   * - 36
+     - Flat timing of the first assembly missed setup by 8.6 ps at SS in the
+       functional mode at ``scan_in[6]`` of ``u_codec2``, into its chain's
+       first scan flop. The partition's own sign-off did not see it, since
+       the scan inputs' floorplan budget (513 ps) was 91 ps short of the
+       lockup latch and the top's wire.
+     - high
+     - The scan ports were rebudgeted with the others: the scan inputs'
+       maximum is 614 ps, and the partition meets its half-cycle paths.
+     - Flat timing of the final assembly (R62, and in the release run R67), ``func_ss``
+   * - 37
+     - A chain crosses into a partition through a lockup latch, which hands
+       its bit on half a cycle late. In the functional mode that path is
+       timed as a setup path from the latch, and in the shift mode its hold
+       comes from the shift SDC's minimum of 0 ps. Hold buffers that repair
+       puts in for the shift mode lengthen the functional setup path, and the
+       functional setup slack then limits the hold buffers: the two modes
+       pull one net both ways.
+     - high
+     - No change to the design. Both modes are timed on the same final
+       layout, flat across both levels: the functional setup at the scan
+       inputs and the shift hold at ``scan_in`` and ``scan_out`` of every
+       partition.
+     - Flat timing of the final assembly (R62, and in the release run R67), ``func_ss`` setup and
+       ``shift_ff`` hold
+   * - 38
+     - The plan gives no figure for the shift mode (10 ns), which is where
+       the scan paths' hold binds.
+     - low
+     - The plan gives the shift mode's hold across both levels.
+     - Flat timing of R62, ``shift_ss`` and ``shift_ff``; sign-off
+       ``slack`` of both levels in the release run R67, shift mode
+   * - 39
+     - The grade's power and IR drop were not measured: the first sign-off
+       run (R53) measured the workload at 0.952 ns, since the grade's design
+       files still named the 1.05 GHz period, and the partition draws about
+       952 / 833 = 1.14 times as much at 833 ps.
+     - high
+     - The grade's design files give 0.833 ns, and the grade's own sign-off
+       runs measure power at the workload, its breakdown
+       (``scripts/power_breakdown.py``) and IR drop at both levels.
+     - Sign-off ``power`` and ``ir`` of the grade's release run R67; power
+       breakdown
+   * - 40
+     - The top's grade configuration charged each partition its 1.05 GHz
+       power, 51.24 mW, so the top's IR drop would be read with the wrong
+       load.
+     - high
+     - The top's configuration takes the grade partition's power from its
+       own sign-off run, and the bump check compares it.
+     - Sign-off ``ir`` of the grade's top in R67 with 55.73 mW a
+       partition; ``make GRADE=1200 check-ir-split``; bump check in CI
+   * - 41
+     - The grade's spine cells are larger, and the first grade top came out
+       0.11 um wider than the 1.05 GHz die, which the grade must keep.
+     - high
+     - The grade's top setting fixes the spine at 63.072 um, the width that
+       the 1.05 GHz spine gave, so both grades have one die.
+     - ``make GRADE=1200 check-floorplan``; the bump check against the
+       grade's routed top
+   * - 42
+     - The grade's SDC count port delays from a named register, sign-off from
+       the mean clock arrival; the two differ by the register's offset (2.6 ps
+       at the partition and -2.6 ps at the top at SS in R51 and R52), and
+       the first partition sign-off run failed ``sdc`` on it (R53).
+     - medium
+     - A guard band of 5 ps in every budget, and a check that each level's
+       named register lies within 5 ps of the mean at SS, TT and FF, seen to
+       fail on an offset of 5.1 ps.
+     - ``make GRADE=1200 check-reference-offset-selftest``
+   * - 43
+     - The plan's table gives the figures at placement only, not at the end.
+     - low
+     - The plan's table gives each class's slack on the final layouts.
+     - Path classes on the final databases (``make GRADE=1200
+       path-classes``)
+   * - 44
+     - The SRAM clock gates' enables form a class of their own, one cycle
+       from the enable register, which the plan did not list.
+     - low
+     - The plan lists them, from the SRAM enable report of the grade.
+     - ``make GRADE=1200 sram-enables``
+   * - 45
+     - The plan's IR section gave the 1.05 GHz figures as if they held for
+       the grade.
+     - low
+     - The plan gives the 1.05 GHz figures (R45: 0.269% and 0.261% for the
+       partition, 1.163% and 1.539% for the top, 1.433% and 1.800% in sum,
+       VDD and VSS) as the 1.05 GHz grade's, and the grade's own from its
+       release run.
+     - Sign-off ``ir`` of both grades' release runs, R59 and R67
+   * - 46
+     - The constraints note said the scan outputs' minimum stayed at the
+       1.05 GHz figure where the SDC had been rebudgeted.
+     - low
+     - The note gives the frozen SDC's figures.
+     - Frozen SDC against the note's table (Timing constraints, Rebudget
+       from flat timing)

@@ -317,3 +317,54 @@ requires every endpoint's worst setup and hold slack, every port delay with
 its reference pin, and every other constraint as the timer holds it to agree
 within 0.01 ps. ``make check-resolved-sdc-selftest`` shows the check failing
 on a copy with one budget moved by 1 ps.
+
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade is a hand-off set of its own, in ``build/g1200/LEVEL/views``
+(``make GRADE=1200 views``). A chip takes one grade's set whole: its Liberty
+views hold its delays, its SDC its budgets. What differs from the 1.05 GHz
+grade above (final layouts of R58 and R60, and their release run R67):
+
+Pins. The partition has the same pins in the same bands, edges and layers. The
+pin stage places them from the grade's netlist, so their order within a band
+differs, by up to 9.9 um from the 1.05 GHz grade's; the top's channel pins
+follow. The die and the partition outline are the 1.05 GHz grade's.
+
+Port timing. The partition's budgets at 833 ps, frozen at commit ``8ac8232``
+(Timing constraints, 1.2 GHz grade), count from one named register, the same
+in every mode, corner and timer, ``u_decoder.gen_lane[2].u_lane.drain_data_q[0][14]$_DFFE_PP_/CLK``
+(the top's is ``g_lane[1].u_egress.in_packet$_DFFE_PP_/CLK``):
+
+==================================================================================  ====  ======  ======
+ports                                                                               dir   min ps  max ps
+==================================================================================  ====  ======  ======
+``rst_n``, ``ing_valid``, ``ing_data``, ``ing_first``, ``ing_last``, ``egr_ready``  in    34      219
+``ing_ready``, ``egr_valid``                                                        out   -35     451
+``ing_credit``, ``ing_credit_init``, ``egr_data``, ``egr_first``, ``egr_last``      out   -73     136
+``scan_in``                                                                         in    0       614
+``scan_out``                                                                        out   -48     509
+``chan_tx*_ready`` and the ``chan_rx*`` inputs                                      in    -11     488
+the ``chan_tx*`` outputs and ``chan_rx*_ready``                                     out   -37     456
+==================================================================================  ====  ======  ======
+
+The named registers lie within 3.1 ps of their level's mean clock arrival at
+SS, TT and FF, and the sign-off configuration of the grade's partition holds
+each budget 5 ps wider than the SDC to cover that. The resolved SDC therefore
+name the same register at every corner. Flat timing meets every port in all
+four places, worst 7 ps of setup (``scan_in`` of ``u_codec2``) and 29 ps of
+hold (Port budget history, 1.2 GHz grade). The boundary skew ran from -123.3
+to +48.1 ps, inside the -130 to +60 ps that the grade's budgets hold.
+
+Clocks. The partition's mean clock arrival is 266.0, 198.2 and 160.6 ps at SS,
+TT and FF, the top's 465.8, 351.8 and 288.4 ps.
+
+Power. Each partition draws 55.73 mW at the workload at 833 ps, and the top
+takes that figure for its drop analysis; the subsystem draws 233.57 mW. The
+static drop is 0.33% (VDD) and 0.35% (VSS) in the partition and 1.36% and
+1.67% at the top, 1.69% and 2.03% over both levels, from the same bump map.
+
+The partition's slow and typical Liberty views are up to 5.6 ps optimistic in
+setup at some channel inputs against flat timing (Chiffchaff-ESC,
+Closed and open): a chip timing the grade with the views should keep that
+margin at the channel inputs, or time the partition flat.

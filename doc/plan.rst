@@ -808,7 +808,13 @@ The drop is analysed at the typical corner, 0.7 V, with the workload's power.
 The partition's M5 straps are 0.216 um wide every 5.4 um, so that the current
 of each 5.4 um band reaches an M6 pin within 5.4 um. On the 66% outline it
 drops 0.64% (4.5 mV, runs R33 and R39), and the top 1.58% on VDD and 2.21% on
-VSS (15.5 mV), 2.84% over both levels on VSS.
+VSS (15.5 mV), 2.84% over both levels on VSS. These are release 1.0's figures.
+With the SRAM clock gates of release 1.1 the 1.05 GHz grade drops 0.27% (VDD)
+and 0.26% (VSS) in the partition and 1.16% and 1.54% at the top, 1.43% and
+1.80% over both levels (R45, again in R59). The 1.2 GHz grade draws 55.73 mW a
+partition at 833 ps and drops 0.33% and 0.35% in the partition and 1.36% and
+1.67% at the top, 1.69% and 2.03% over both levels (R67), inside the same
+shares.
 
 The partition's path is short and dense, from its own M6 pins to the rails,
 while the top carries the current of all four partitions and the spine from the

@@ -13,6 +13,20 @@ chiffchaff_esc,setup_slack_ns,0.053721
 chiffchaff_esc,synth_cells,33446
 chiffchaff_esc,timed_endpoints,82476
 chiffchaff_esc,wire_length_um,509550
+chiffchaff_esc_1200,bench_dec_lane_rate,0.9944
+chiffchaff_esc_1200,bench_enc_lane_rate,0.9951
+chiffchaff_esc_1200,cell_area_um2,9928.63
+chiffchaff_esc_1200,core_area_um2,132240
+chiffchaff_esc_1200,die_area_um2,132240
+chiffchaff_esc_1200,excepted_endpoints,0
+chiffchaff_esc_1200,exceptions,2
+chiffchaff_esc_1200,hold_slack_ns,0.008624
+chiffchaff_esc_1200,period_ns,0.833
+chiffchaff_esc_1200,power_mw,233.573
+chiffchaff_esc_1200,setup_slack_ns,0.013939
+chiffchaff_esc_1200,synth_cells,33624
+chiffchaff_esc_1200,timed_endpoints,82476
+chiffchaff_esc_1200,wire_length_um,495011
 esc_codec,bench_dec_lane_rate,0.9939
 esc_codec,bench_enc_lane_rate,0.9941
 esc_codec,cell_area_um2,11740.7
@@ -27,3 +41,17 @@ esc_codec,setup_slack_ns,0.027167
 esc_codec,synth_cells,71458
 esc_codec,timed_endpoints,54840
 esc_codec,wire_length_um,541245
+esc_codec_1200,bench_dec_lane_rate,0.9939
+esc_codec_1200,bench_enc_lane_rate,0.9941
+esc_codec_1200,cell_area_um2,11713.2
+esc_codec_1200,core_area_um2,25531.2
+esc_codec_1200,die_area_um2,25742.2
+esc_codec_1200,excepted_endpoints,0
+esc_codec_1200,exceptions,2
+esc_codec_1200,hold_slack_ns,0.00749
+esc_codec_1200,period_ns,0.833
+esc_codec_1200,power_mw,55.734
+esc_codec_1200,setup_slack_ns,0.01144
+esc_codec_1200,synth_cells,71648
+esc_codec_1200,timed_endpoints,54840
+esc_codec_1200,wire_length_um,553998
