@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 R51 to R57: the 1.2 GHz grade's first assembly and rebudget
-==========================================================
+===========================================================
 
 All runs at 833 ps with ``make GRADE=1200`` on 8 threads, from the 1.05 GHz
 grade's floorplans. Slack is setup at SS and hold at FF, in ps.
