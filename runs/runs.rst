@@ -549,3 +549,123 @@ beside this table.
      - n/a
      - n/a
      - every port met in all four contexts (``R51_grade_assembly.rst``)
+   * - R58
+     - esc_codec
+     - 1.2 GHz grade, GDS on the frozen set
+     - +7.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 25,531
+     - 83,480 cells, 8.6% SLVT (``R58_grade_frozen_build.rst``)
+   * - R59
+     - both
+     - 1.05 GHz grade, release run of 1.2, ``make signoff RECORD=1``: partition SIGNOFF PASS, top SIGNOFF OPEN
+     - +27.2 / +53.7
+     - 0
+     - +7.0 / +7.9
+     - 0
+     - 0 / 4,422 (all in SRAMs)
+     - 25,531 / 132,240
+     - at commit ``3d75646`` from a clean checkout, R45's figures again; own checks 7 of 7 (``R59_R68_release.rst``)
+   * - R60
+     - chiffchaff_esc
+     - 1.2 GHz grade, GDS on R58's views
+     - +14.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 132,240
+     - 42,120 cells, 3.5% SLVT (``R58_grade_frozen_build.rst``)
+   * - R61
+     - esc_codec
+     - 1.2 GHz grade, sign-off of R58, timing, power and ir only
+     - +11.4
+     - 0
+     - +7.5
+     - n/a
+     - n/a
+     - 25,531
+     - 55.73 mW at 0.833 ns (``R58_grade_frozen_build.rst``)
+   * - R62
+     - both
+     - 1.2 GHz grade, flat timing of R58 and R60
+     - +7.4
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - every port met in all four contexts (``R58_grade_frozen_build.rst``)
+   * - R63
+     - chiffchaff_esc
+     - 1.2 GHz grade, sign-off of R60, logic, layout and timing
+     - +13.9
+     - 0
+     - +8.6
+     - 0
+     - n/a
+     - 132,240
+     - power and ir need the partition's whole report (``R58_grade_frozen_build.rst``)
+   * - R64
+     - chiffchaff_esc
+     - 1.2 GHz grade, sign-off of R60, power, ir, mutants, drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,314 (all in SRAMs)
+     - 132,240
+     - 233.57 mW; mutants 23 of 30 (``R58_grade_frozen_build.rst``)
+   * - R65
+     - both
+     - 1.2 GHz grade, release run at ``c1cd2ce``, stopped at sign-off
+     - +7.7 / +14.7 (flow)
+     - 0
+     - +7.7 / +8.8 (flow)
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - no sign-off configuration found: the shell read the level and the grade suffix as one variable (``R59_R68_release.rst``)
+   * - R66
+     - both
+     - 1.05 GHz grade, ``signoff run --release`` on R59: partition SIGNOFF PASS, top SIGNOFF FAIL on the two tool rows
+     - +27.2 / +53.7
+     - 0
+     - +7.0 / +7.9
+     - 0
+     - 0 / 4,422 (all in SRAMs)
+     - 25,531 / 132,240
+     - R46's verdicts again (``R59_R68_release.rst``)
+   * - R67
+     - both
+     - 1.2 GHz grade, release run of 1.2, ``make signoff GRADE=1200 RECORD=1``: partition SIGNOFF PASS, top SIGNOFF FAIL on ``routing`` alone, whose router was killed when memory ran out
+     - +11.4 / +13.9
+     - 0
+     - +7.5 / +8.6
+     - 0
+     - 0 / 4,314 (all in SRAMs)
+     - 25,531 / 132,240
+     - at commit ``1ca09c3`` from a clean checkout; 55.73 and 233.57 mW; own checks 7 of 8, check-views the listed miss; the top judged again in R69 (``R59_R68_release.rst``)
+   * - R68
+     - both
+     - 1.2 GHz grade, ``signoff run --release`` on R67's build
+     - +11.4 / +13.9
+     - 0
+     - +7.5 / +8.6
+     - 0
+     - 0 / 4,314 (all in SRAMs)
+     - 25,531 / 132,240
+     - partition SIGNOFF PASS, top SIGNOFF FAIL on the two tool rows only (``R59_R68_release.rst``)
+   * - R69
+     - chiffchaff_esc
+     - 1.2 GHz grade, the top's whole sign-off again on R67's build, alone: SIGNOFF OPEN on the two tool rows
+     - +13.9
+     - 0
+     - +8.6
+     - 0
+     - 0 / 4,314 (all in SRAMs)
+     - 132,240
+     - 233.57 mW; routing passed; recorded (``R59_R68_release.rst``)
