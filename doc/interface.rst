@@ -196,14 +196,35 @@ Table store
 
 The table store holds 8 sets of 16 rows. The row of set s, row q is at
 address 16 s + q. A row packs the seven 9-bit boundaries B1 to B7 of one
-quantized range: B_i is in bits 9 i - 1 : 9 (i - 1). Bit 63 is stored and read
-back, and the lanes ignore it. The store is not reset.
+quantized range: B_i is in bits 9 i - 1 : 9 (i - 1). Bit 63 of a stored row
+is its parity bit, the XOR of bits 62:0, so that the 64 stored bits have even
+parity. The lanes ignore bit 63. The store is not reset.
 
-ROW_WRITE writes the first data word to the row named by set and row. ROW_READ
-answers with ROW_DATA: the request header with type 0xA, then the row word. A
-response header repeats the whole request header, reserved bits included, with
-only the type changed.
-The table store's contents are never changed by the hardware.
+ROW_WRITE writes the first data word to the row named by set and row. The
+store keeps bits 62:0 as sent and computes bit 63 from them, so the host's bit
+63 is ignored. ROW_READ answers with ROW_DATA: the request header with type
+0xA, then the stored row word, parity bit included. A response header repeats
+the whole request header, reserved bits included, with only the type changed.
+The hardware computes bit 63 when it writes a row and never changes a stored
+row afterwards, so a row holds what its last ROW_WRITE stored, through resets.
+
+Every read of the table store checks the word that it reads. These are the 16
+reads of each table copy, for a page's encoding or a frame's decoding, and the
+read of each ROW_READ. A word whose 64 bits have odd parity sets the
+table_parity flag (Flags). The read itself goes on unchanged. The copy loads
+the word, so the lanes take its bits 62:0 and the set's checksum all 64 bits,
+and the ROW_READ returns it. A stored row with one bit flipped, bit 63
+included, is therefore caught by the next read of it, and a ROW_WRITE of the
+row stores good parity again. A row never written since power-up holds an
+unknown word, so a copy of a set that holds one, or a ROW_READ of one, may set
+the flag.
+
+We check the rows because the store is never reset and keeps them for as long
+as the chip has power. A bit that flipped in the bank would otherwise shape
+every later page of its set with a wrong row, unseen, since the frame checksum
+is then formed from the same wrong row on encoding and on decoding. Bit 63 was
+unused, so the check costs no port and no memory, and the flag tells firmware
+to write the set again.
 
 Flags
 -----
@@ -219,8 +240,32 @@ bit   flag           set when
 1     dec_underrun   a decoded segment reached symbol 832 before its cut-off
 2     dec_checksum   a received frame's checksum differs from its set's
 3     dec_tail       a decoded segment had a nonzero symbol after its cut-off
-63:4  reserved       0
+4     table_parity   a word read from the table store had odd parity (Table
+                     store)
+63:5  reserved       0
 ====  =============  =========================================================
+
+A FLAG_READ returns the flags as they stand in the cycle in which ingress
+takes its header. For table_parity that gives the following timing:
+
+* A read granted the bank in cycle t leaves the bank in cycle t + 2 and is
+  checked in cycle t + 3, while it stands in the table store's output
+  register. table_parity is set from cycle t + 4. A ROW_READ is granted in
+  the cycle in which ingress takes its header. A table copy granted in cycle g
+  reads row k in cycle g + k, so it checks its rows in cycles g + 3 to g + 18.
+* A FLAG_READ taken in cycle t + 4 or later returns the error. One taken in
+  cycle t + 3, the cycle of the check, does not, and the flag stays set for the
+  next read. An error is never lost: it is in the FLAG_DATA of the first
+  FLAG_READ taken in a later cycle than its check.
+* Seen at the ports: a FLAG_READ that follows a ROW_READ returns that
+  ROW_READ's error, since ingress takes no FLAG_READ until egress has sent the
+  ROW_DATA on, which is after cycle t + 4. A FLAG_READ accepted on ``ing``
+  after the first word of a page's frame has moved on ``chan_tx`` returns the
+  errors of that page's table copy, and one accepted after the first SEG_READ
+  of a frame has moved on ``egr`` those of the frame's copy. At the top the
+  same holds on ``host_in``, ``chan_tx`` and ``host_out``. A FLAG_READ accepted
+  earlier may return some, all or none of a copy's errors, and the rest are in
+  the next one.
 
 Ordering
 --------
@@ -311,8 +356,9 @@ symbol fills one cell.
 =====  ======  ==========================================================
 word   bits    field
 =====  ======  ==========================================================
-0      7:0     checksum: the sum modulo 256 of the 128 bytes of the 16 row
-               words of the set (bit 63 included)
+0      7:0     checksum: the sum modulo 256 of the 128 bytes of the 16
+               stored row words of the set, as the table copy reads them
+               (bit 63, the parity bit, included)
 0      10:8    set
 0      15:11   0
 0      31:16   tag: on chan_tx the page tag; on chan_rx the tag of the

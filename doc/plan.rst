@@ -203,6 +203,24 @@ The copy stops the lanes of that direction for about 18 cycles a page
 (estimate). Against 6,656 lane cycles a page at LANES = 8 that is a rate of
 0.997.
 
+Each stored row keeps in bit 63 the XOR of its bits 62:0, so the row has even
+parity, and every read of the bank is checked (interface specification, Table
+store). The parity generator sits on the input of the bank's write data
+register: the register takes bits 62:0 of the host word from ingress's head
+register and their XOR in bit 63, so the host's bit 63 never reaches the bank.
+The check is a 64-bit XOR on the table store's output register, gated by that
+register's valids for the two copies and the ROW_READ, and it sets a new flag
+flop, table_parity, bit 4 of the flag register, which grows from 4 to 5 flops.
+Each is one XOR tree of six levels after a register, and the check has the
+valid gate and the flag's set logic after it, about eight levels in all: about
+200 ps at 25 ps a level against the about 690 ps that 0.833 ns leaves for
+logic and wire (estimate), so timing is comfortable at either grade. Placed
+there, neither touches the SRAM paths, whose setup and hold rest on
+typical-only models (SRAM paths): the generator comes before the write data
+register and the check after the output register, and the read data still go
+straight from the bank into that register. The change was made as an ECO on
+the routed layouts of release 1.2 at both grades.
+
 Coded frame
 -----------
 

@@ -124,12 +124,42 @@ def default_tables():
 
 
 def checksum(rows):
+    """Frame checksum of a set: the bytes of its 16 words as the table copy reads them from the
+    store, bit 63 (the parity bit) included. Give stored words (stored_rows) to match the codec."""
     total = 0
     for row in rows:
         word = pack_row(row) if isinstance(row, list) else row
         for i in range(8):
             total += (word >> (8 * i)) & 0xFF
     return total & 0xFF
+
+
+# ROW PARITY
+# The table store keeps in bit 63 of each row the even parity of bits 62:0, computed on the
+# ROW_WRITE; the host's bit 63 is not stored. Every read of the bank checks the 64 bits.
+
+ROW_MASK = 2**63 - 1
+
+
+def parity(word):
+    """1 when the word has an odd number of one bits."""
+    return bin(word).count("1") & 1
+
+
+def stored_row(word):
+    """The word that the table store keeps for a ROW_WRITE of word."""
+    low = word & ROW_MASK
+    return low | (parity(low) << 63)
+
+
+def stored_rows(rows):
+    """Stored words of a set given as boundaries or as host words."""
+    return [stored_row(word) for word in rows_words(rows)]
+
+
+def row_parity_ok(word):
+    """A stored word passes the read check when its 64 bits have even parity."""
+    return parity(word) == 0
 
 
 # LANE LOOP
@@ -288,6 +318,7 @@ ENC_OVERRUN = 1 << 0
 DEC_UNDERRUN = 1 << 1
 DEC_CHECKSUM = 1 << 2
 DEC_TAIL = 1 << 3
+TABLE_PARITY = 1 << 4
 
 
 # SPECIAL TABLES
@@ -395,7 +426,8 @@ def unpack_symbols(words, lanes):
 
 
 def encode_page(segments, rows, table_set, tag, lanes=8):
-    """Frame words of one page and the overrun flag of each segment."""
+    """Frame words of one page and the overrun flag of each segment. The header's checksum is
+    that of the rows as given; the codec gives its stored words, parity bits included."""
     bounds = rows_bounds(rows)
     seg_symbols = []
     overruns = []
@@ -426,7 +458,13 @@ def decode_frame(words, rows, lanes=8):
 # PARTITION
 
 class Codec:
-    """Packet-level behaviour of one esc_codec instance."""
+    """Packet-level behaviour of one esc_codec instance.
+
+    store is the bank's 128 words as they stand, bit 63 included, for a store whose rows were
+    never written. It defaults to all zero. The model makes the encode copy at segment 0 and the
+    decode copy in chan_rx, and sets TABLE_PARITY there, while the RTL sets it a few cycles
+    after the copy's grant, which may come later than the packet.
+    """
 
     def __init__(self, lanes=8, store=None):
         check_lanes(lanes)
@@ -435,12 +473,30 @@ class Codec:
         self.reset()
 
     def reset(self):
+        """Reset clears the flags and the page in flight; the table store keeps what it holds."""
         self.flags = 0
         self.page = None
         self.dropping = True
 
     def set_rows(self, table_set):
+        """Stored words of a set, without reading the bank (no check)."""
         return self.store[ROWS * table_set:ROWS * (table_set + 1)]
+
+    def corrupt_row(self, table_set, row, bit):
+        """Flips one bit (0 to 63) of a stored row, as a fault in the bank would."""
+        if not 0 <= bit < 64:
+            raise ValueError("bit %d of a 64-bit row" % bit)
+        self.store[ROWS * table_set + row] ^= 1 << bit
+
+    def _read(self, address):
+        word = self.store[address]
+        if not row_parity_ok(word):
+            self.flags |= TABLE_PARITY
+        return word
+
+    def copy_rows(self, table_set):
+        """A table copy: 16 reads of the bank, each checked."""
+        return [self._read(ROWS * table_set + q) for q in range(ROWS)]
 
     def ingress(self, packet):
         """Outputs of one input packet: ('tx', port, frame) and ('egr', packet)."""
@@ -451,11 +507,11 @@ class Codec:
         if len(packet) != 1 + DATA_BEATS[kind]:
             raise ValueError("packet of %d beats for type %d" % (len(packet), kind))
         if kind == ROW_WRITE:
-            self.store[ROWS * head["set"] + head["row"]] = packet[1]
+            self.store[ROWS * head["set"] + head["row"]] = stored_row(packet[1])
             return []
         if kind == ROW_READ:
             answer = set_field(packet[0], "type", ROW_DATA)
-            return [("egr", [answer, self.store[ROWS * head["set"] + head["row"]]])]
+            return [("egr", [answer, self._read(ROWS * head["set"] + head["row"])])]
         if kind == FLAG_READ:
             answer = set_field(packet[0], "type", FLAG_DATA)
             flags = self.flags
@@ -467,7 +523,7 @@ class Codec:
         if head["index"] == 0:
             self.dropping = False
             self.page = {"port": head["channel"] & 3, "set": head["set"], "tag": head["tag"],
-                         "rows": self.set_rows(head["set"]), "segments": []}
+                         "rows": self.copy_rows(head["set"]), "segments": []}
         if self.dropping or self.page is None:
             return []
         if head["index"] != len(self.page["segments"]):
@@ -485,7 +541,7 @@ class Codec:
     def chan_rx(self, port, frame):
         """SEG_READ packets of one received frame."""
         fields, _ = parse_frame(frame, self.lanes)
-        results, mismatch = decode_frame(frame, self.set_rows(fields["set"]), self.lanes)
+        results, mismatch = decode_frame(frame, self.copy_rows(fields["set"]), self.lanes)
         if mismatch:
             self.flags |= DEC_CHECKSUM
         packets = []

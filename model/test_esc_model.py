@@ -320,11 +320,19 @@ def test_table_rewritten_between_encode_and_decode():
     for packet in m.page_packets(0, 2, 1, page):
         out += codec.ingress(packet)
     frame = out[0][2]
-    codec.ingress(m.row_write_packet(2, 5, m.pack_row(TABLES[2][5]) | 2**63))
+    codec.ingress(m.row_write_packet(2, 5, m.pack_row(TABLES[5][5])))
+    rows = m.stored_rows(TABLES[2][:5] + [TABLES[5][5]] + TABLES[2][6:])
+    assert codec.set_rows(2) == rows
+    assert m.checksum(rows) != m.checksum(m.stored_rows(TABLES[2]))
     packets = codec.chan_rx(0, frame)
     assert all(m.parse_header(p[0])["error"] == 1 for p in packets)
-    assert [p[1:] for p in packets] == page
-    assert codec.ingress(m.flag_read_packet())[0][1][1] == m.DEC_CHECKSUM
+    results, mismatch = m.decode_frame(frame, rows)
+    assert mismatch
+    assert [p[1:] for p in packets] == [words for words, _, _ in results]
+    flags = m.DEC_CHECKSUM
+    flags |= m.DEC_UNDERRUN if any(underrun for _, underrun, _ in results) else 0
+    flags |= m.DEC_TAIL if any(tail for _, _, tail in results) else 0
+    assert codec.ingress(m.flag_read_packet())[0][1][1] == flags
     assert codec.ingress(m.flag_read_packet())[0][1][1] == 0
 
 
@@ -359,6 +367,206 @@ def test_reset_drops_cut_page():
     assert out[0][1] == 1
     decoded = codec.chan_rx(1, out[0][2])
     assert [p[1:] for p in decoded] == second
+
+
+# ROW PARITY
+
+def row_read(codec, table_set, row):
+    return codec.ingress(m.row_read_packet(table_set, row))[0][1][1]
+
+
+def flag_read(codec):
+    return codec.ingress(m.flag_read_packet())[0][1][1]
+
+
+def stored_set(codec, table_set, rows):
+    """Writes a set with bit 63 of each host word set at random."""
+    rng = random.Random(SEED + 20 + table_set)
+    for q, word in enumerate(m.rows_words(rows)):
+        codec.ingress(m.row_write_packet(table_set, q, word | (rng.getrandbits(1) << 63)))
+
+
+def encode_copy(codec, table_set):
+    """Segment 0 of a page: the model makes the page's table copy there."""
+    return codec.ingress(m.seg_write_packet(0, table_set, 0, 1, [0] * m.SEG_WORDS))
+
+
+@pytest.fixture(scope="module")
+def set3_frame():
+    rng = random.Random(SEED + 21)
+    frame, overruns = m.encode_page(random_page(rng), m.stored_rows(TABLES[3]), 3, 0x3333)
+    assert not any(overruns)
+    return frame
+
+
+def test_row_parity_helpers():
+    assert m.stored_row(0) == 0
+    assert m.stored_row(2**63) == 0
+    assert m.stored_row(1) == 2**63 | 1
+    assert m.stored_row(2**63 | 1) == 2**63 | 1
+    assert m.stored_row(2**63 - 1) == 2**64 - 1
+    assert m.stored_row(2**64 - 1) == 2**64 - 1
+    assert m.stored_row(3) == 3
+    assert m.row_parity_ok(0)
+    assert not m.row_parity_ok(2**63)
+    assert not m.row_parity_ok(1 << 17)
+
+
+def test_row_write_stores_parity_whatever_host_bit_63():
+    rng = random.Random(SEED + 22)
+    codec = m.Codec()
+    words = [0, 1, 3, 2**62, 2**63 - 1, 2**63 - 2] + [rng.getrandbits(63) for _ in range(120)]
+    seen = set()
+    for k, low in enumerate(words):
+        table_set, row = (k // m.ROWS) % m.SETS, k % m.ROWS
+        expect = low | (m.parity(low) << 63)
+        seen.add(m.parity(low))
+        for host_bit in (0, 1):
+            codec.ingress(m.row_write_packet(table_set, row, low | (host_bit << 63)))
+            assert codec.set_rows(table_set)[row] == expect
+            assert m.row_parity_ok(expect)
+            assert row_read(codec, table_set, row) == expect
+    assert seen == {0, 1}
+    assert flag_read(codec) == 0
+
+
+def test_good_set_copies_and_reads_set_nothing():
+    codec = m.Codec()
+    for table_set, rows in enumerate(TABLES):
+        stored_set(codec, table_set, rows)
+        assert codec.set_rows(table_set) == m.stored_rows(rows)
+    parities = {m.parity(w) for rows in TABLES for w in m.rows_words(rows)}
+    assert parities == {0, 1}
+    for table_set in range(m.SETS):
+        encode_copy(codec, table_set)
+        for q in range(m.ROWS):
+            row_read(codec, table_set, q)
+    assert flag_read(codec) == 0
+
+
+def test_good_set_decode_copy_sets_nothing(set3_frame):
+    codec = m.Codec()
+    stored_set(codec, 3, TABLES[3])
+    packets = codec.chan_rx(2, set3_frame)
+    assert all(m.parse_header(p[0])["error"] == 0 for p in packets)
+    assert flag_read(codec) == 0
+
+
+@pytest.mark.parametrize("bit", range(64))
+def test_flipped_bit_caught_by_encode_copy_and_row_read(bit):
+    row = bit % m.ROWS
+    codec = m.Codec()
+    stored_set(codec, 5, TABLES[5])
+    stored_set(codec, 6, TABLES[6])
+    good = codec.set_rows(5)[row]
+    codec.corrupt_row(5, row, bit)
+    encode_copy(codec, 6)
+    assert flag_read(codec) == 0
+    encode_copy(codec, 5)
+    assert flag_read(codec) == m.TABLE_PARITY
+    assert flag_read(codec) == 0
+    assert row_read(codec, 5, row) == good ^ (1 << bit)
+    assert flag_read(codec) == m.TABLE_PARITY
+    assert flag_read(codec) == 0
+    for q in range(m.ROWS):
+        if q != row:
+            row_read(codec, 5, q)
+    assert flag_read(codec) == 0
+
+
+@pytest.mark.parametrize("bit", range(64))
+def test_flipped_bit_caught_by_decode_copy(bit):
+    # Every symbol 0, so that decoding takes only B1 of each row: a flipped bit can leave a row
+    # unordered, whose data are unspecified and which the lane loop functions do not take.
+    row = (5 * bit) % m.ROWS
+    frame = m.frame_header(m.checksum(m.stored_rows(TABLES[3])), 3, 0x3030)
+    frame += [0] * (m.frame_words(8) - m.HEADER_WORDS)
+    codec = m.Codec()
+    stored_set(codec, 3, TABLES[3])
+    codec.chan_rx(1, frame)
+    assert flag_read(codec) & (m.TABLE_PARITY | m.DEC_CHECKSUM) == 0
+    codec.corrupt_row(3, row, bit)
+    packets = codec.chan_rx(1, frame)
+    assert len(packets) == 64
+    # The checksum sums the stored words, so a flip of any bit, 63 included, also differs there.
+    expect = m.TABLE_PARITY | m.DEC_CHECKSUM
+    assert flag_read(codec) & expect == expect
+    assert flag_read(codec) == 0
+
+
+def test_flipped_parity_bit_leaves_data():
+    rng = random.Random(SEED + 23)
+    page = random_page(rng)
+    codec = m.Codec()
+    stored_set(codec, 4, TABLES[4])
+    out = []
+    for packet in m.page_packets(1, 4, 0x44, page):
+        out += codec.ingress(packet)
+    assert flag_read(codec) == 0
+    codec.corrupt_row(4, 9, 63)
+    packets = codec.chan_rx(1, out[0][2])
+    assert all(m.parse_header(p[0])["error"] == 1 for p in packets)
+    assert [p[1:] for p in packets] == page
+    assert flag_read(codec) == m.TABLE_PARITY | m.DEC_CHECKSUM
+    assert flag_read(codec) == 0
+
+
+def test_parity_flag_sticky_until_read_and_cleared_by_reset():
+    codec = m.Codec()
+    stored_set(codec, 1, TABLES[1])
+    codec.corrupt_row(1, 2, 40)
+    row_read(codec, 1, 2)
+    row_read(codec, 1, 2)
+    encode_copy(codec, 1)
+    assert flag_read(codec) == m.TABLE_PARITY
+    assert flag_read(codec) == 0
+    row_read(codec, 1, 2)
+    codec.reset()
+    assert flag_read(codec) == 0
+    bad = codec.set_rows(1)[2]
+    assert row_read(codec, 1, 2) == bad
+    assert flag_read(codec) == m.TABLE_PARITY
+
+
+def test_row_write_repairs_a_bad_row():
+    codec = m.Codec()
+    stored_set(codec, 0, TABLES[0])
+    codec.corrupt_row(0, 7, 3)
+    codec.ingress(m.row_write_packet(0, 7, m.pack_row(TABLES[0][7])))
+    encode_copy(codec, 0)
+    row_read(codec, 0, 7)
+    assert flag_read(codec) == 0
+
+
+def test_store_survives_reset_with_parity():
+    codec = m.Codec()
+    stored_set(codec, 2, TABLES[2])
+    before = list(codec.store)
+    codec.reset()
+    assert codec.store == before
+    assert [row_read(codec, 2, q) for q in range(m.ROWS)] == m.stored_rows(TABLES[2])
+    assert flag_read(codec) == 0
+
+
+def test_never_written_rows():
+    assert flag_read(m.Codec()) == 0
+    zero = m.Codec()
+    encode_copy(zero, 6)
+    assert row_read(zero, 6, 0) == 0
+    assert flag_read(zero) == 0
+    rng = random.Random(SEED + 24)
+    contents = [rng.getrandbits(64) for _ in range(m.SETS * m.ROWS)]
+    contents[16 * 7 + 11] = 1 << 30
+    codec = m.Codec(store=contents)
+    encode_copy(codec, 7)
+    assert flag_read(codec) == m.TABLE_PARITY
+    for table_set in range(m.SETS):
+        words = contents[16 * table_set:16 * table_set + 16]
+        encode_copy(codec, table_set)
+        expect = 0 if all(m.row_parity_ok(w) for w in words) else m.TABLE_PARITY
+        assert flag_read(codec) == expect
+    codec.ingress(m.row_write_packet(7, 11, 1 << 30))
+    assert codec.set_rows(7)[11] == 1 << 30 | 1 << 63
 
 
 # SPINE

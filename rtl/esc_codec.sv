@@ -146,8 +146,8 @@ module esc_codec #(
   logic                  response_data_now;
   logic [63:0]           response_data;
   logic                  flag_read;
-  logic [3:0]            flag_set;
-  logic [3:0]            flags;
+  logic [4:0]            flag_set;
+  logic [4:0]            flags;
 
   logic [LANES-1:0]      fetch_req;
   logic [8*LANES-1:0]    fetch_address;
@@ -277,7 +277,8 @@ module esc_codec #(
     .enc_load       (enc_load),
     .dec_load       (dec_load),
     .row_data_valid (row_data_valid),
-    .read_data      (table_read_data)
+    .read_data      (table_read_data),
+    .parity_set     (flag_set[4])
   );
 
   esc_table_regs u_enc_table (

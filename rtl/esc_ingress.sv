@@ -42,7 +42,7 @@ module esc_ingress #(
   output logic [63:0] response_data,
   // flags
   output logic        flag_read,
-  input  logic [3:0]  flags
+  input  logic [4:0]  flags
 );
 
   localparam int SEGMENT_BITS = (LANES == 8) ? 4 : 3;
@@ -132,7 +132,7 @@ module esc_ingress #(
   assign response_load = flag_read | (header_beat & beat_type == TYPE_ROW_READ & access_gnt);
   assign response_header = {head_data[63:4], (beat_type == TYPE_FLAG_READ) ? TYPE_FLAG_DATA : TYPE_ROW_DATA};
   assign response_data_now = beat_type == TYPE_FLAG_READ;
-  assign response_data = {60'd0, flags};
+  assign response_data = {59'd0, flags};
 
   always_comb begin
     head_take = 1'b0;

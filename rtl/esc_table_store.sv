@@ -20,7 +20,9 @@ module esc_table_store (
   output logic        enc_load,
   output logic        dec_load,
   output logic        row_data_valid,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  // row parity error of the word in the output register
+  output logic        parity_set
 );
 
   localparam logic [1:0] TARGET_NONE = 2'd0;
@@ -124,8 +126,9 @@ module esc_table_store (
     if (issue) begin
       ram_address <= issue_address;
     end
+    // Bit 63 of a stored row is even parity over the row: the host's bit 63 is not stored.
     if (issue && issue_write) begin
-      ram_write_data <= access_data;
+      ram_write_data <= {^access_data[62:0], access_data[62:0]};
     end
   end
 
@@ -158,5 +161,10 @@ module esc_table_store (
       read_data <= ram_read_data;
     end
   end
+
+  // PARITY CHECK
+  // Every word read from the bank, for a copy of either direction or for a ROW_READ, is checked
+  // while it stands in the output register: a word whose 64 bits XOR to 1 sets the flag.
+  assign parity_set = (enc_load | dec_load | row_data_valid) & ^read_data;
 
 endmodule

@@ -12,7 +12,7 @@ import esc_model as m  # noqa: E402
 
 def frame_words(page_words, rows, tag, table_set, lanes):
     """Coded frame of one page: header words, then each round's symbol bits."""
-    words = [m.checksum(rows) | (table_set << 8) | (tag << 16), 0, 0]
+    words = [m.checksum(m.stored_rows(rows)) | (table_set << 8) | (tag << 16), 0, 0]
     rounds = 64 // (2 * lanes)
     acc = 0
     count = 0
@@ -49,10 +49,12 @@ def main():
     tables = m.default_tables()
     os.makedirs(args.out, exist_ok=True)
 
+    # Each row as the store keeps it, parity in bit 63: the store ignores the host's bit 63, so
+    # the bench's ROW_READ expects back the word that it wrote.
     with open(os.path.join(args.out, "rows.hex"), "w") as f:
         for s in range(m.SETS):
-            for q in range(m.ROWS):
-                f.write("%016x\n" % m.pack_row(tables[s][q]))
+            for word in m.stored_rows(tables[s]):
+                f.write("%016x\n" % word)
 
     meta = []
     data = []
