@@ -7,3 +7,9 @@
 proc repair_case_port_nets {args} {
     repair_design -case_ports {*}$args
 }
+
+# Has the routed design take on a new netlist: cells and wires that still serve stay, new cells
+# are placed, repaired and globally routed. Detailed routing follows in the caller.
+proc apply_netlist {netlist args} {
+    update_layout {*}$args $netlist
+}
