@@ -670,6 +670,16 @@ close $report
 # Times at the partition's clock pin and port pins, against which its timing views are checked.
 # The views carry neither derates nor clock uncertainty, because the top applies both to them,
 # so both are taken off here, once every table above is written.
+#
+# port_arcs.tsv, one row a port bit, instance and scene, ps and fF, a dash for no path. Each
+# value is read at the driver on one side of the partition's pin and, in the matching _across_
+# column, at the first loads on the other, so that the pin's own value lies between the two.
+#   clock_early_ps, clock_late_ps  rising clock at the clock pin, early and late arrival
+#   clock_slew_ps                  its late slew
+#   early_ps, late_ps              an output's early and late data arrival
+#   pin_load_ff, load_ff           an output's pin and total load
+#   rise_slew_ps, fall_slew_ps     an input's late data slew of each edge
+#   required_ps                    an input's setup required time, on the early capture clock
 foreach mode {func shift} {
     set_mode $mode
     unset_timing_derate
@@ -742,8 +752,11 @@ foreach scene $scenes {
         set clock_pin [get_pins $inst/$clock_port_name]
         set clock_driver [net_driver $clock_pin]
         set clock_loads [across $clock_pin $inst]
-        set clock [max_of [lindex [edge_times report_arrival $clock_driver $name {^}] 1]]
-        set clock_across [min_of [lmap load $clock_loads { max_of [lindex [edge_times report_arrival $load $name {^}] 1] }]]
+        lassign [edge_times report_arrival $clock_driver $name {^}] clock_early clock_late
+        set clock_early [min_of $clock_early]
+        set clock_late [max_of $clock_late]
+        set clock_early_across [min_of [lmap load $clock_loads { min_of [lindex [edge_times report_arrival $load $name {^}] 0] }]]
+        set clock_late_across [min_of [lmap load $clock_loads { max_of [lindex [edge_times report_arrival $load $name {^}] 1] }]]
         set clock_slew [pin_slew $clock_driver $name {^}]
         set clock_slew_across [max_of [lmap load $clock_loads { pin_slew $load $name {^} }]]
         foreach hier_pin [get_pins $inst/*] {
@@ -752,10 +765,10 @@ foreach scene $scenes {
             set direction [get_property $hier_pin direction]
             set driver [net_driver $hier_pin]
             set loads [across $hier_pin $inst]
-            set row [list $inst $port $direction $name [ps $period] [ps $clock] [ps $clock_across] [ps $clock_slew] \
-                [ps $clock_slew_across]]
+            set row [list $inst $port $direction $name [ps $period] [ps $clock_early] [ps $clock_early_across] \
+                [ps $clock_late] [ps $clock_late_across] [ps $clock_slew] [ps $clock_slew_across]]
             if {$driver eq ""} {
-                lappend row - - - - - - - - - -
+                lappend row - - - - - - - - - - - -
             } elseif {$direction eq "output"} {
                 lassign [edge_times report_arrival $driver $name {^}] early late
                 set early_across {}
@@ -767,18 +780,22 @@ foreach scene $scenes {
                 }
                 lassign [net_loads $hier_pin $name] pin_load load
                 lappend row [ps [min_of $early]] [ps [min_of $early_across]] [ps [max_of $late]] [ps [min_of $late_across]] \
-                    [number_or_dash $pin_load %.2f] [number_or_dash $load %.2f] - - - -
+                    [number_or_dash $pin_load %.2f] [number_or_dash $load %.2f] - - - - - -
             } else {
                 # Paths from the top's lockup latches start on the clock's falling edge.
                 set required [min_of [lindex [edge_times report_required $driver $name {^ v}] 1]]
                 set required_across [min_of [lmap load $loads { min_of [lindex [edge_times report_required $load $name {^ v}] 1] }]]
-                lappend row - - - - - - [ps [pin_slew $driver $name {^ v}]] \
-                    [ps [max_of [lmap load $loads { pin_slew $load $name {^ v} }]]] [ps $required] [ps $required_across]
+                lappend row - - - - - -
+                # The view's rise and fall setup tables are each read at their own edge's slew.
+                foreach edge {^ v} {
+                    lappend row [ps [pin_slew $driver $name $edge]] [ps [max_of [lmap load $loads { pin_slew $load $name $edge }]]]
+                }
+                lappend row [ps $required] [ps $required_across]
             }
             lappend arc_rows $row
         }
     }
 }
-write_table port_arcs.tsv {instance port direction scene period_ps clock_ps clock_across_ps clock_slew_ps
-    clock_slew_across_ps early_ps early_across_ps late_ps late_across_ps pin_load_ff load_ff slew_ps slew_across_ps
-    required_ps required_across_ps} $arc_rows
+write_table port_arcs.tsv {instance port direction scene period_ps clock_early_ps clock_early_across_ps clock_late_ps
+    clock_late_across_ps clock_slew_ps clock_slew_across_ps early_ps early_across_ps late_ps late_across_ps pin_load_ff
+    load_ff rise_slew_ps rise_slew_across_ps fall_slew_ps fall_slew_across_ps required_ps required_across_ps} $arc_rows

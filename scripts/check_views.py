@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -392,6 +393,7 @@ class Table:
     def __init__(self, group, templates, path):
         name = group.arguments[0] if group.arguments else "scalar"
         template = templates.get(name)
+        self.kind = group.kind
         self.variables = []
         self.indices = []
         for number_ in (1, 2, 3):
@@ -479,8 +481,19 @@ class Liberty:
 
 
 # FLAT TIMING AGAINST THE PARTITION'S LIBERTY
+# Columns of flat timing's port table that the comparison reads. A table that lacks one, such
+# as one written by an older flat timing script, is refused rather than read in part.
+FLAT_COLUMNS = ("instance", "port", "direction", "scene", "period_ps", "clock_early_ps", "clock_early_across_ps",
+                "clock_late_ps", "clock_late_across_ps", "clock_slew_ps", "clock_slew_across_ps", "early_ps",
+                "early_across_ps", "late_ps", "late_across_ps", "pin_load_ff", "load_ff", "rise_slew_ps",
+                "rise_slew_across_ps", "fall_slew_ps", "fall_slew_across_ps", "required_ps", "required_across_ps")
+
+
 def scene_rows(path):
-    run, _, rows = read_table(path)
+    run, header, rows = read_table(path)
+    missing = [column for column in FLAT_COLUMNS if column not in header]
+    if missing:
+        raise ValueError(f"{shown(path)} has no column {', '.join(missing)}: run make flat-timing again")
     by_scene = {}
     for row in rows:
         by_scene.setdefault(row["scene"], {}).setdefault(row["port"], []).append(row)
@@ -528,15 +541,38 @@ def dash(row, column, fallback):
     return number(row[fallback]) if value is None else value
 
 
+def measured(row, column):
+    """A value that a timed row must have."""
+    value = number(row[column])
+    if value is None:
+        raise ValueError(f"flat timing has no {column} at {row['instance']} {row['port']} in {row['scene']}")
+    return value
+
+
+def bracket(row, column):
+    """A value on the driver's side of the pin and across it, the driver's where nothing is across."""
+    return measured(row, f"{column}_ps"), dash(row, f"{column}_across_ps", f"{column}_ps")
+
+
 def arc_range(tables, box, pick):
     """Least and greatest value of an arc, the pick of its rise and fall tables, over a box of
-    operating points given as two variables and their bounds. The tables rise or fall steadily
-    along each index, so the corners of the box bound it."""
+    operating points given as variables and their bounds. A variable given as (variable, table
+    kind) holds for that table alone, so that a setup arc's rise and fall tables each read their
+    own edge's data slew. The tables rise or fall steadily along each index, so the corners of
+    the box bound it."""
+    keys = [key for key, _ in box]
     values = []
-    for first in box[0][1]:
-        for second in box[1][1]:
-            point = {box[0][0]: first, box[1][0]: second}
-            values.append(pick(table.lookup(point) for table in tables))
+    for corner in itertools.product(*(bounds for _, bounds in box)):
+        lookups = []
+        for table in tables:
+            point = {}
+            for key, value in zip(keys, corner):
+                if isinstance(key, str):
+                    point[key] = value
+                elif key[1] == table.kind:
+                    point[key[0]] = value
+            lookups.append(table.lookup(point))
+        values.append(pick(lookups))
     return min(values), max(values)
 
 
@@ -598,26 +634,32 @@ def compare_liberty(liberty, mode, corner, flat, tolerance, problem, note):
             by_instance.setdefault(row["instance"], []).append(row)
         for inst, own in sorted(by_instance.items()):
             # The pin's own time lies between the two sides of it that flat timing reads, and so
-            # do its slews and, for an output, the load that its driver sees.
+            # do its slews and, for an output, the load that its driver sees. Each arc is read
+            # against the clock arrival that it stands for: the early arc and setup (captured on
+            # the early clock) against the early arrival, the late arc against the late one.
             if direction == "output":
                 for group, (_, tables) in zip(("early", "late"), arcs):
                     ranges = [arc_range(tables, (
-                        ("input_net_transition", (float(row["clock_slew_ps"]), dash(row, "clock_slew_across_ps", "clock_slew_ps"))),
-                        ("total_output_net_capacitance", (float(row["pin_load_ff"]), float(row["load_ff"])))),
+                        ("input_net_transition", bracket(row, "clock_slew")),
+                        ("total_output_net_capacitance", (measured(row, "pin_load_ff"), measured(row, "load_ff")))),
                         min if group == "early" else max) for row in own]
-                    lows = [float(row[f"{group}_ps"]) - dash(row, "clock_across_ps", "clock_ps") for row in own]
-                    highs = [dash(row, f"{group}_across_ps", f"{group}_ps") - float(row["clock_ps"]) for row in own]
+                    clocks = [bracket(row, f"clock_{group}") for row in own]
+                    lows = [measured(row, f"{group}_ps") - clock[1] for row, clock in zip(own, clocks)]
+                    highs = [bracket(row, group)[1] - clock[0] for row, clock in zip(own, clocks)]
                     judge(kind, port, inst, min(r[0] for r in ranges), max(r[1] for r in ranges), min(lows), max(highs))
             else:
                 tables = arcs[0][1]
                 ranges = [arc_range(tables, (
-                    ("related_pin_transition", (float(row["clock_slew_ps"]), dash(row, "clock_slew_across_ps", "clock_slew_ps"))),
-                    ("constrained_pin_transition", (float(row["slew_ps"]), dash(row, "slew_across_ps", "slew_ps")))), max)
+                    ("related_pin_transition", bracket(row, "clock_slew")),
+                    (("constrained_pin_transition", "rise_constraint"), bracket(row, "rise_slew")),
+                    (("constrained_pin_transition", "fall_constraint"), bracket(row, "fall_slew"))), max)
                     for row in own]
-                lows = [float(row["clock_ps"]) + float(row["period_ps"]) - dash(row, "required_across_ps", "required_ps")
-                        for row in own]
-                highs = [dash(row, "clock_across_ps", "clock_ps") + float(row["period_ps"]) - float(row["required_ps"])
-                         for row in own]
+                clocks = [bracket(row, "clock_early") for row in own]
+                requireds = [bracket(row, "required") for row in own]
+                lows = [clock[0] + measured(row, "period_ps") - required[1]
+                        for row, clock, required in zip(own, clocks, requireds)]
+                highs = [clock[1] + measured(row, "period_ps") - required[0]
+                         for row, clock, required in zip(own, clocks, requireds)]
                 judge(kind, port, inst, min(r[0] for r in ranges), max(r[1] for r in ranges), min(lows), max(highs))
 
     for (group, text), bits in sorted(unmatched.items()):
@@ -766,8 +808,11 @@ class Level:
             return
         before = self.failures
         summary = []
-        compare_liberty(liberty, detail[0], detail[1], flat, self.args.tolerance,
-                        lambda text: self.problem(f"{name}: {text}"), summary.append)
+        try:
+            compare_liberty(liberty, detail[0], detail[1], flat, self.args.tolerance,
+                            lambda text: self.problem(f"{name}: {text}"), summary.append)
+        except ValueError as error:
+            self.problem(f"{name}: {error}")
         if self.failures == before:
             for text in summary:
                 self.note(f"{name}: {text}")

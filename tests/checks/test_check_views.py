@@ -172,6 +172,48 @@ def test_flat_timing_of_another_netlist_fails(run_check, case, views):
     assert "FAIL esc_codec: flat timing read build/esc_codec/final/esc_codec.v as 269 bytes, 2026-12-24 23:05:01" in output
 
 
+def flat_columns(root, edit):
+    """Rewrites flat timing's port table, each row a dict of its columns."""
+    path = root / "build/flat/port_arcs.tsv"
+    lines = path.read_text().splitlines()
+    header = next(line for line in lines if not line.startswith("# ")).split("\t")
+    out = []
+    for line in lines:
+        if line.startswith("# ") or line.split("\t") == header:
+            out.append(line)
+            continue
+        row = edit(dict(zip(header, line.split("\t"))))
+        out.append("\t".join(row[column] for column in header))
+    path.write_text("\n".join(out) + "\n")
+
+
+def test_setup_against_late_clock_fails(run_check, case, views):
+    # The fixture's late clock arrival is 10 ps after the early one, so setup and the early
+    # clock-to-output arc, read against the late arrival, leave their brackets.
+    status, output = check(run_check, case, views, "esc_codec")
+    assert status == 0, output
+
+    def late_as_early(row):
+        row["clock_early_ps"] = row["clock_late_ps"]
+        row["clock_early_across_ps"] = row["clock_late_across_ps"]
+        return row
+    flat_columns(views, late_as_early)
+    status, output = check(run_check, case, views, "esc_codec")
+    assert status != 0
+    assert ("FAIL esc_codec: esc_codec_slow.lib: d_in setup 23.2 ps at u_codec0 d_in, "
+            "where flat timing measured 30.0 to 35.0 ps") in output
+    assert ("FAIL esc_codec: esc_codec_slow.lib: q_out clock-to-output 286.5 ps at u_codec0 q_out[0], "
+            "where flat timing measured 276.0 to 281.0 ps") in output
+
+
+def test_flat_table_without_early_clock_fails(run_check, case, views):
+    path = views / "build/flat/port_arcs.tsv"
+    path.write_text(path.read_text().replace("\tclock_early_ps\t", "\tclock_ps\t"))
+    status, output = check(run_check, case, views, "esc_codec")
+    assert status != 0
+    assert "FAIL esc_codec: flat timing: build/flat/port_arcs.tsv has no column clock_early_ps" in output
+
+
 def test_missing_flat_table_fails(run_check, case, views):
     os.remove(views / "build/flat/port_arcs.tsv")
     status, output = check(run_check, case, views, "esc_codec")
