@@ -105,7 +105,7 @@ def vector_text(seed=1):
     page = [[rng.getrandbits(64) for _ in range(m.SEG_WORDS)] for _ in range(64)]
     page[7] = [0] * m.SEG_WORDS
     page[8] = [ONES] * m.SEG_WORDS
-    frame, _ = m.encode_page(page, tables[6], 6, 0x5A3C, 8)
+    frame, _ = m.encode_page(page, m.stored_rows(tables[6]), 6, 0x5A3C, 8)
     body.append((6 << 8) | (6 << 16) | (0x5A3C << 24))
     for words in page:
         body += words

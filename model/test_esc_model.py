@@ -274,7 +274,7 @@ def test_page_round_trip(lanes):
     assert kind == "tx"
     assert port == 2
     assert len(frame) == m.frame_words(lanes) == 4995
-    assert frame[0] == m.checksum(m.rows_words(TABLES[6])) | (6 << 8) | (0xCAFE << 16)
+    assert frame[0] == m.checksum(m.stored_rows(TABLES[6])) | (6 << 8) | (0xCAFE << 16)
     assert frame[1] == 0
     assert frame[2] == 0
     read = list(frame)
@@ -597,3 +597,17 @@ def test_committed_vectors_are_current():
     path = os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "lane_vectors.hex")
     with open(path) as committed:
         assert committed.read() == gen_lane_vectors.vector_text()
+
+
+def test_default_set_checksums_before_and_after_parity():
+    # A set whose bits 62:0 have odd parity in an odd number of rows gains 0x80 in its checksum,
+    # so frames of sets 0, 2 and 7 stored before row parity fail their checksum after it.
+    before = [m.checksum(m.rows_words(rows)) for rows in TABLES]
+    after = [m.checksum(m.stored_rows(rows)) for rows in TABLES]
+    odd_rows = [sum(m.parity(word) for word in m.rows_words(rows)) for rows in TABLES]
+    assert odd_rows[0] == 5 and odd_rows[2] == 9 and odd_rows[7] == 9
+    assert (before[0], after[0]) == (0x96, 0x16)
+    assert (before[2], after[2]) == (0x18, 0x98)
+    assert (before[7], after[7]) == (0x2E, 0xAE)
+    for index in range(m.SETS):
+        assert after[index] == (before[index] + 0x80 * (odd_rows[index] & 1)) & 0xFF
