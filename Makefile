@@ -183,6 +183,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(wordlist 1,12,$(STAGES)),$(eval $(ca
 FLOORPLAN_CHAINS_esc_codec := --chains $(BASE_BUILD)/esc_codec/scan_chains.txt
 FLOORPLAN_CHAINS_chiffchaff_esc := --chains $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
 
+$(BUILD)/chiffchaff_esc/12_update.inputs: $(BUILD)/chiffchaff_esc/scan_chains.txt
+
 $(BUILD)/chiffchaff_esc/scan_chains.txt: $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
