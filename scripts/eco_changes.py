@@ -30,8 +30,10 @@ def size_free(master):
 
 
 def compare_netlists(released_path, changed_path):
-    released = read_netlist(released_path)
-    changed = read_netlist(changed_path)
+    released_all = read_netlist(released_path)
+    changed_all = read_netlist(changed_path)
+    released = {name: cell for name, cell in released_all.items() if not cell[0].startswith(PHYSICAL)}
+    changed = {name: cell for name, cell in changed_all.items() if not cell[0].startswith(PHYSICAL)}
     nets = {}
     for label, cells in (("released", released), ("changed", changed)):
         pins = {}
@@ -58,7 +60,8 @@ def compare_netlists(released_path, changed_path):
     nets_changed = sum(1 for net, pins in nets["released"].items() if net in nets["changed"] and nets["changed"][net] != pins)
     nets_added = sum(1 for net in nets["changed"] if net not in nets["released"])
     nets_removed = sum(1 for net in nets["released"] if net not in nets["changed"])
-    print(f"instances: released {len(released)}, changed {len(changed)}")
+    print(f"instances (fillers and taps apart): released {len(released)}, changed {len(changed)}; "
+          f"fillers and taps {len(released_all) - len(released)} and {len(changed_all) - len(changed)}")
     print(f"instances kept as released {kept}, resized {resized}, rewired {rewired}, added {len(added)}, removed {len(removed)}")
     print(f"nets: released {len(nets['released'])}, kept with the same pins {nets_kept}, pins changed {nets_changed}, "
           f"added {nets_added}, removed {nets_removed}")
