@@ -64,7 +64,8 @@
    "+test=reset_config +seed=7",
    "+test=reset_frame +seed=8",
    "+test=steering +seed=9",
-   "+test=reset_state +seed=12 +verilator+rand+reset+2"
+   "+test=reset_state +seed=12 +verilator+rand+reset+2",
+   "+test=parity +seed=13"
   ]
  },
  "spec": "doc/interface.rst",

@@ -56,7 +56,8 @@
    "+test=reset_segment +seed=6",
    "+test=reset_config +seed=7",
    "+test=reset_frame +seed=8",
-   "+test=reset_config +seed=12 +verilator+rand+reset+2"
+   "+test=reset_config +seed=12 +verilator+rand+reset+2",
+   "+test=parity +seed=13"
   ]
  },
  "spec": "doc/interface.rst",

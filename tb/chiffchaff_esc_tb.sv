@@ -11,6 +11,7 @@ module chiffchaff_esc_tb;
   localparam int CHANNEL_CLOSE_EDGES = 4;       // the partitions take the reset through the spine's three-stage pipeline
   localparam int READY_CYCLES = 12;
   localparam int RESPONSE_WAIT = 3;             // the spine egress FIFO holds one more segment packet
+  localparam int PARITY_READ_OFFSET = 17;       // a cycle before the flag read that meets a copy's parity set
 
   `include "esc_bench_body.svh"
 

@@ -53,12 +53,12 @@ longint write_seq [NINST];
 longint confirmed_seq [NINST];
 
 // FLAGS
-logic [3:0] flags_expect [NINST];
-logic [3:0] flags_maybe [NINST];
+logic [4:0] flags_expect [NINST];
+logic [4:0] flags_maybe [NINST];
 int flags_inflight [NINST];
 longint flag_due_cycle [$];
 int flag_due_inst [$];
-logic [3:0] flag_due_value [$];
+logic [4:0] flag_due_value [$];
 
 // OUTSTANDING CONFIGURATION READ
 bit read_open [NINST];
@@ -68,6 +68,9 @@ logic [63:0] read_value [NINST];
 logic [63:0] read_other [NINST];
 bit read_other_ok [NINST];
 bit read_exact [NINST];
+bit read_parity [NINST];
+logic [63:0] row_returned [NINST];
+logic [4:0] flags_returned [NINST];
 longint read_writes [NINST];
 int read_segments_after [NINST];
 int reads_checked = 0;
@@ -75,7 +78,7 @@ int wait_most = 0;
 
 // FLAG POLLING
 bit flag_poll [NINST];
-int poll_hits [NINST][4];
+int poll_hits [NINST][TB_FLAGS];
 
 // CHAN_RX ROUND ROBIN
 longint rx_offered_at [NPORT];                   // cycle that word 0 of the current frame moved, -1 if none
@@ -235,6 +238,7 @@ function automatic void check_vectors();
   int dec;
   logic [2:0] expect_flags;
   tb_page page;
+  tb_table_t rows;
   int frame_base;
   if (vectors[0][63:48] !== 16'hE5C0) begin
     fail("tests/cases/lane_vectors.hex missing or not from the reference model");
@@ -259,7 +263,10 @@ function automatic void check_vectors();
   page = new(0, 0, 0, vectors[base][10:8], vectors[base][39:24]);
   for (int seg = 0; seg < tb_segments; seg++)
     page.data[seg] = vector_segment(base + 1 + 32 * seg);
-  page.encode(library_table(int'(vectors[base][23:16])));
+  rows = library_table(int'(vectors[base][23:16]));
+  for (int q = 0; q < 16; q++)
+    rows[64 * q +: 64] = tb_stored_row(rows[64 * q +: 64]);
+  page.encode(rows);
   frame_base = base + 1 + 2048;
   for (int w = 0; w < TB_FRAME_WORDS; w++)
     if (page.frame[w] !== vectors[frame_base + w][31:0]) begin
@@ -283,7 +290,7 @@ endfunction
 
 function automatic void shadow_write(int inst, int address, logic [63:0] value);
   store_before[inst][address] = store[inst][address];
-  store[inst][address] = value;
+  store[inst][address] = tb_stored_row(value);
   store_unsure[inst][address] = 0;
   write_seq[inst]++;
   store_write_seq[inst][address] = write_seq[inst];
@@ -291,12 +298,12 @@ endfunction
 
 // FLAG EVENTS
 
-function automatic void flag_event_start(int inst, logic [3:0] value);
+function automatic void flag_event_start(int inst, logic [4:0] value);
   flags_inflight[inst]++;
   flags_maybe[inst] |= value;
 endfunction
 
-function automatic void flag_event_done(int inst, logic [3:0] value);
+function automatic void flag_event_done(int inst, logic [4:0] value);
   flags_expect[inst] |= value;
   if (flags_inflight[inst] > 0)
     flags_inflight[inst]--;
@@ -322,6 +329,8 @@ function automatic void ingress_header(int inst, tb_packet packet);
         tx_expect[4 * inst + page.channel[1:0]].push(page);
         if (page.overrun)
           flag_event_start(inst, TB_ENC_OVERRUN);
+        if (tb_parity_error(page.rows))
+          flag_event_start(inst, TB_TABLE_PARITY);
       end
     end
     TB_ROW_READ, TB_FLAG_READ: begin
@@ -337,10 +346,13 @@ function automatic void ingress_header(int inst, tb_packet packet);
         read_value[inst] = store[inst][address];
         read_other[inst] = store_before[inst][address];
         read_other_ok[inst] = store_unsure[inst][address];
+        read_parity[inst] = ^store[inst][address];
+        if (read_parity[inst])
+          flag_event_start(inst, TB_TABLE_PARITY);
       end else begin
         read_row[inst] = -1;
         read_exact[inst] = flags_inflight[inst] == 0;
-        read_value[inst] = {60'b0, flags_expect[inst]};
+        read_value[inst] = {59'b0, flags_expect[inst]};
       end
     end
     default: ;
@@ -429,7 +441,7 @@ function automatic void reset_bookkeeping();
       for (int i = 0; i < NINST; i++)
         if (host_packet.broadcast || host_packet.inst == i) begin
           store_before[i][16 * head[10:8] + head[15:12]] = store[i][16 * head[10:8] + head[15:12]];
-          store[i][16 * head[10:8] + head[15:12]] = host_packet.words[1];
+          store[i][16 * head[10:8] + head[15:12]] = tb_stored_row(host_packet.words[1]);
           store_unsure[i][16 * head[10:8] + head[15:12]] = 1;
         end
   end
@@ -453,6 +465,8 @@ function automatic void tx_word(int p, logic [31:0] data, logic first, logic las
     tx_page[p] = tx_expect[p].pop();
     tx_pos[p] = 0;
     tx_bad[p] = 0;
+    if (tb_parity_error(tx_page[p].rows))
+      flag_event_done(inst, TB_TABLE_PARITY);
   end else if (tx_page[p] == null) begin
     fail($sformatf("chan_tx%0d: word outside a frame", p));
     return;
@@ -747,7 +761,7 @@ function automatic void check_response(int inst);
   logic [63:0] head;
   logic [63:0] value;
   logic [63:0] expect_head;
-  logic [3:0] returned;
+  logic [4:0] returned;
   head = out_words[inst][0];
   value = out_words[inst][1];
   if (!read_open[inst]) begin
@@ -760,6 +774,7 @@ function automatic void check_response(int inst);
   if (head !== expect_head)
     fail($sformatf("instance %0d: response header %016h, expected %016h", inst, head, expect_head));
   if (read_row[inst] >= 0) begin
+    row_returned[inst] = value;
     if (value === read_value[inst]) begin
       store_unsure[inst][read_row[inst]] = 0;
     end else if (read_other_ok[inst] && value === read_other[inst]) begin
@@ -768,18 +783,21 @@ function automatic void check_response(int inst);
     end else
       fail($sformatf("instance %0d: row %0d reads %016h, expected %016h", inst, read_row[inst], value,
                      read_value[inst]));
+    if (read_parity[inst])
+      flag_event_done(inst, TB_TABLE_PARITY);
   end else begin
-    returned = value[3:0];
-    if (value[63:4] !== 0)
+    returned = value[4:0];
+    flags_returned[inst] = returned;
+    if (value[63:5] !== 0)
       fail($sformatf("instance %0d: flag word %016h has reserved bits set", inst, value));
     if (flag_poll[inst]) begin
-      for (int b = 0; b < 4; b++)
+      for (int b = 0; b < TB_FLAGS; b++)
         poll_hits[inst][b] += int'(returned[b]);
     end else if (read_exact[inst] && flags_inflight[inst] == 0) begin
       if (returned !== flags_expect[inst])
-        fail($sformatf("instance %0d: flags %04b, expected %04b", inst, returned, flags_expect[inst]));
+        fail($sformatf("instance %0d: flags %05b, expected %05b", inst, returned, flags_expect[inst]));
     end else if ((returned & ~(flags_expect[inst] | flags_maybe[inst])) != 0)
-      fail($sformatf("instance %0d: flags %04b, expected at most %04b", inst, returned,
+      fail($sformatf("instance %0d: flags %05b, expected at most %05b", inst, returned,
                      flags_expect[inst] | flags_maybe[inst]));
     flags_expect[inst] &= ~returned;
   end
@@ -965,7 +983,7 @@ logic step_tx_ready [NPORT];
 function automatic void bench_step();
   bit moved;
   int due_inst;
-  logic [3:0] due_value;
+  logic [4:0] due_value;
   cycle++;
   moved = 0;
 
@@ -1418,10 +1436,13 @@ initial begin
     read_other[i] = 0;
     read_other_ok[i] = 0;
     read_exact[i] = 0;
+    read_parity[i] = 0;
+    row_returned[i] = 0;
+    flags_returned[i] = 0;
     read_writes[i] = 0;
     read_segments_after[i] = 0;
     flag_poll[i] = 0;
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < TB_FLAGS; b++)
       poll_hits[i][b] = 0;
     rr_last_port[i] = -1;
     rr_last_end[i] = 0;
@@ -1868,7 +1889,7 @@ task automatic test_flags();
     flag_poll[i] = 1;
     poll_run[i] = 1;
     enc_base[i] = enc_pages[i];
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < TB_FLAGS; b++)
       poll_hits[i][b] = 0;
     for (int k = 0; k < poll_pages; k++) begin
       page = new_page(i, k, 7);
@@ -1890,9 +1911,11 @@ task automatic test_flags();
     while (flag_poll[i])
       @(posedge clk);
   for (int i = 0; i < NINST; i++) begin
-    if (poll_hits[i][0] != poll_pages * TB_ROUNDS || poll_hits[i][1] != 0 || poll_hits[i][2] != 0 || poll_hits[i][3] != 0)
-      fail($sformatf("instance %0d: %0d, %0d, %0d and %0d reads returned the four flags over %0d overrun rounds", i,
-                     poll_hits[i][0], poll_hits[i][1], poll_hits[i][2], poll_hits[i][3], poll_pages * TB_ROUNDS));
+    if (poll_hits[i][0] != poll_pages * TB_ROUNDS || poll_hits[i][1] != 0 || poll_hits[i][2] != 0 || poll_hits[i][3] != 0 ||
+        poll_hits[i][4] != 0)
+      fail($sformatf("instance %0d: %0d, %0d, %0d, %0d and %0d reads returned the five flags over %0d overrun rounds", i,
+                     poll_hits[i][0], poll_hits[i][1], poll_hits[i][2], poll_hits[i][3], poll_hits[i][4],
+                     poll_pages * TB_ROUNDS));
     flags_expect[i] = 0;
   end
   for (int i = 0; i < NINST; i++)
@@ -2200,6 +2223,198 @@ task automatic test_reset_frame();
   finish_run();
 endtask
 
+// TABLE PARITY
+// Upsets go into one instance. At the top the other three run the same traffic and must show none.
+localparam int PARITY_INST = NINST > 1 ? 2 : 0;
+localparam int PARITY_SWEEP_SET = 2;
+
+// Flips one stored bit of an instance's table store, as an upset in the bank would. Call it only
+// while the bank is idle.
+task automatic upset_row(int inst, int address, int position);
+  int taken;
+  taken = fakeram7_128x64_upset::taken;
+  fakeram7_128x64_upset::scope = NINST > 1 ? $sformatf("u_codec%0d", inst) : "";
+  fakeram7_128x64_upset::address = address;
+  fakeram7_128x64_upset::position = position;
+  ->fakeram7_128x64_upset::request;
+  @(posedge clk);
+  if (fakeram7_128x64_upset::taken != taken + 1)
+    fail($sformatf("instance %0d: %0d table store banks took the upset", inst, fakeram7_128x64_upset::taken - taken));
+  store[inst][address][position] = ~store[inst][address][position];
+endtask
+
+// First row of a set that stays legal with the bit flipped
+function automatic int legal_upset_row(int inst, int table_set, int position);
+  logic [63:0] word;
+  for (int q = 0; q < 16; q++) begin
+    word = store[inst][16 * table_set + q];
+    word[position] = ~word[position];
+    if (tb_row_legal(word, q))
+      return q;
+  end
+  fail($sformatf("no row of set %0d stays legal with bit %0d flipped", table_set, position));
+  return 0;
+endfunction
+
+// Flag words of every instance, the upset instance's against value and the others' against zero
+task automatic expect_flags(logic [4:0] value, string after);
+  logic [4:0] expected;
+  for (int i = 0; i < NINST; i++)
+    queue_flag_read(i);
+  wait_reads();
+  for (int i = 0; i < NINST; i++) begin
+    expected = i == PARITY_INST ? value : 5'b0;
+    if (flags_returned[i] !== expected)
+      fail($sformatf("instance %0d: flags %05b after %s, expected %05b", i, flags_returned[i], after, expected));
+  end
+endtask
+
+// The parity flag once, then clear after the read that returned it
+task automatic expect_caught(string by);
+  expect_flags(TB_TABLE_PARITY, by);
+  expect_flags(5'b0, {by, ", read again"});
+endtask
+
+// A decoder copy of a set with an upset in row 15, with a flag read queued offset cycles after its
+// frame and another once it is decoded. Exactly one of the two returns the flag, also when the first
+// meets the set in its cycle.
+task automatic parity_sample(int offset, int position, output bit first);
+  tb_read read;
+  logic [63:0] word;
+  logic [4:0] returned [2];
+  int address;
+  address = 16 * PARITY_SWEEP_SET + 15;
+  word = store[PARITY_INST][address];
+  word[position] = ~word[position];
+  if (!tb_row_legal(word, 15))
+    fail($sformatf("row 15 of set %0d is not legal with bit %0d flipped", PARITY_SWEEP_SET, position));
+  upset_row(PARITY_INST, address, position);
+  read = stored_read(PARITY_INST, 1, PARITY_SWEEP_SET);
+  flag_poll[PARITY_INST] = 1;
+  queue_read(read);
+  wait_cycles(offset);
+  queue_flag_read(PARITY_INST);
+  wait_reads();
+  returned[0] = flags_returned[PARITY_INST];
+  wait_idle();
+  queue_flag_read(PARITY_INST);
+  wait_reads();
+  returned[1] = flags_returned[PARITY_INST];
+  flag_poll[PARITY_INST] = 0;
+  flags_expect[PARITY_INST] = 0;
+  upset_row(PARITY_INST, address, position);
+  first = returned[0][4];
+  $display("flag reads %0d cycles after a frame with bit %0d of row 15 flipped: %05b, then %05b", offset, position,
+           returned[0], returned[1]);
+  if (((returned[0] | returned[1]) & ~TB_TABLE_PARITY) != 0 || returned[0][4] == returned[1][4])
+    fail($sformatf("flag reads %0d cycles after the frame returned %05b, then %05b; the parity flag belongs in exactly one",
+                   offset, returned[0], returned[1]));
+endtask
+
+// Walks the read's offset from PARITY_READ_OFFSET until one read misses the flag and the next, a
+// cycle later, returns it. The one that missed met the set in its own cycle.
+task automatic parity_same_cycle();
+  int positions [4] = '{63, 9, 36, 58};
+  int offset;
+  int missed;
+  int returned;
+  int samples;
+  bit first;
+  offset = PARITY_READ_OFFSET;
+  missed = -1000;
+  returned = 1000;
+  samples = 0;
+  while (returned - missed > 1 && samples < 16) begin
+    parity_sample(offset, positions[samples % 4], first);
+    samples++;
+    if (first ? offset <= missed : offset >= returned)
+      fail($sformatf("flag reads at offset %0d disagree with those before", offset));
+    if (first) begin
+      returned = offset;
+      offset--;
+    end else begin
+      missed = offset;
+      offset++;
+    end
+  end
+  if (returned - missed > 1)
+    fail($sformatf("no flag read met the parity set of a copy in %0d frames", samples));
+  else
+    $display("a flag read %0d cycles after its frame met the parity set in its cycle", missed);
+endtask
+
+task automatic test_parity();
+  int row_positions [10] = '{0, 7, 15, 23, 31, 39, 47, 55, 62, 63};
+  int copy_positions [2] = '{21, 50};
+  logic [63:0] word;
+  tb_table_t rows;
+  int q;
+  load_tables();
+
+  // Rows of either parity in bits 62:0, each sent with either bit 63, read back with the parity in bit 63
+  for (int k = 0; k < 8; k++) begin
+    word = tb_random64();
+    word[0] = word[0] ^ (^word[62:0]) ^ k[0];
+    word[63] = k[1];
+    for (int i = 0; i < NINST; i++) begin
+      queue_row_write(i, 7, k, word);
+      queue_row_read(i, 7, k);
+    end
+    wait_reads();
+    for (int i = 0; i < NINST; i++)
+      if (row_returned[i] !== {k[0], word[62:0]})
+        fail($sformatf("instance %0d: row sent as %016h reads %016h", i, word, row_returned[i]));
+  end
+  expect_flags(5'b0, "reads of rows of either parity");
+
+  // Upsets across the row, each caught by a ROW_READ that returns the row as stored
+  for (int k = 0; k < 10; k++) begin
+    upset_row(PARITY_INST, 16 * 7 + k, row_positions[k]);
+    for (int i = 0; i < NINST; i++)
+      queue_row_read(i, 7, k);
+    wait_reads();
+    expect_caught($sformatf("a ROW_READ of a row with bit %0d flipped", row_positions[k]));
+  end
+
+  // A set sent with bit 63 against its parity codes with the checksum of the stored words, and its
+  // copies set nothing while set 7 holds the upsets
+  rows = library_table(6);
+  for (int i = 0; i < NINST; i++)
+    for (int row = 0; row < 16; row++) begin
+      word = rows[64 * row +: 64];
+      word[63] = ~^word[62:0];
+      queue_row_write(i, 6, row, word);
+    end
+  for (int i = 0; i < NINST; i++)
+    queue_page(new_page(i, 0, 6));
+  wait_idle();
+  expect_flags(5'b0, "copies of a good set");
+
+  // Upsets caught by a page's table copy, then by the decoder's copy as its frame comes back
+  loopback = 0;
+  for (int k = 0; k < 2; k++) begin
+    q = legal_upset_row(PARITY_INST, 3, copy_positions[k]);
+    upset_row(PARITY_INST, 16 * 3 + q, copy_positions[k]);
+    for (int i = 0; i < NINST; i++)
+      queue_page(new_page(i, 2 + k, 3));
+    wait_idle();
+    expect_caught($sformatf("a page's table copy with bit %0d of row %0d flipped", copy_positions[k], q));
+    replay_stored();
+    wait_idle();
+    expect_caught($sformatf("a frame's table copy with bit %0d of row %0d flipped", copy_positions[k], q));
+    upset_row(PARITY_INST, 16 * 3 + q, copy_positions[k]);
+  end
+  loopback = 1;
+
+  // A flag read in the cycle of the set
+  parity_same_cycle();
+
+  for (int i = 0; i < NINST; i++)
+    load_set(i, 7, 7);
+  expect_flags(5'b0, "set 7 rewritten");
+  finish_run();
+endtask
+
 task automatic run_test();
   wait_cycles(2);
   case (test)
@@ -2212,6 +2427,7 @@ task automatic run_test();
     "reset_config": test_reset_config();
     "reset_state": test_reset_state();
     "reset_frame": test_reset_frame();
+    "parity": test_parity();
     default: run_level_test();
   endcase
 endtask

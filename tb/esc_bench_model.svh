@@ -22,10 +22,12 @@ localparam logic [3:0] TB_FLAG_DATA = 4'hB;
 localparam logic [63:0] TB_RESERVED = {21'h1FFFFF, 19'b0, 6'h3F, 18'b0};
 
 // FLAGS
-localparam logic [3:0] TB_ENC_OVERRUN = 4'b0001;
-localparam logic [3:0] TB_DEC_UNDERRUN = 4'b0010;
-localparam logic [3:0] TB_DEC_CHECKSUM = 4'b0100;
-localparam logic [3:0] TB_DEC_TAIL = 4'b1000;
+localparam int TB_FLAGS = 5;
+localparam logic [4:0] TB_ENC_OVERRUN = 5'b00001;
+localparam logic [4:0] TB_DEC_UNDERRUN = 5'b00010;
+localparam logic [4:0] TB_DEC_CHECKSUM = 5'b00100;
+localparam logic [4:0] TB_DEC_TAIL = 5'b01000;
+localparam logic [4:0] TB_TABLE_PARITY = 5'b10000;
 
 // Loop bounds in variables, because unrolled segment loops made the bench take minutes to compile
 int tb_segments = 64;
@@ -36,6 +38,39 @@ int tb_rows = 128;
 typedef logic [2047:0] tb_segment_t;             // data bit p (1..2048) is bit 2048 - p
 typedef logic [2495:0] tb_symbols_t;             // symbol n is bits 3n+2:3n
 typedef logic [1023:0] tb_table_t;               // row q is bits 64q+63:64q
+
+// TABLE STORE ROWS
+
+// The store keeps bits 62:0 of the host's word, and in bit 63 the parity that makes all 64 even
+function automatic logic [63:0] tb_stored_row(logic [63:0] word);
+  return {^word[62:0], word[62:0]};
+endfunction
+
+// A row is legal when its boundaries rise and every width w meets 32 w^2 <= R^2 over the row's ranges
+function automatic bit tb_row_legal(logic [63:0] word, int q);
+  int bounds [9];
+  int width;
+  bounds[0] = 0;
+  for (int i = 1; i < 8; i++)
+    bounds[i] = int'(word[9 * (i - 1) +: 9]);
+  for (int range = 256 + 16 * q; range < 272 + 16 * q; range++) begin
+    bounds[8] = range;
+    for (int i = 0; i < 8; i++) begin
+      width = bounds[i + 1] - bounds[i];
+      if (width <= 0 || 32 * width * width > range * range)
+        return 0;
+    end
+  end
+  return 1;
+endfunction
+
+// A copy of these rows sets the parity flag
+function automatic bit tb_parity_error(tb_table_t rows);
+  for (int q = 0; q < 16; q++)
+    if (^rows[64 * q +: 64])
+      return 1;
+  return 0;
+endfunction
 
 // HEADER WORD
 
@@ -310,7 +345,7 @@ class tb_read;
   bit mismatch;
   tb_segment_t expect_data [64];
   bit expect_error [64];
-  logic [3:0] flags;
+  logic [4:0] flags;
   int next_index;
 
   function new(tb_page page, int inst, int port, logic [15:0] tag);
@@ -358,7 +393,9 @@ class tb_read;
     bit tail;
     table_set = frame[0][10:8];
     mismatch = frame[0][7:0] != tb_checksum(rows);
-    flags = mismatch ? TB_DEC_CHECKSUM : 4'b0;
+    flags = mismatch ? TB_DEC_CHECKSUM : 5'b0;
+    if (tb_parity_error(rows))
+      flags |= TB_TABLE_PARITY;
     for (int seg = 0; seg < tb_segments; seg++) begin
       if (!modified && rows === page.rows && !page.overrun) begin
         expect_data[seg] = page.data[seg];

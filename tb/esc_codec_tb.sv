@@ -11,6 +11,7 @@ module esc_codec_tb;
   localparam int CHANNEL_CLOSE_EDGES = 1;       // ports close at the first edge
   localparam int READY_CYCLES = 4;
   localparam int RESPONSE_WAIT = 2;             // segment packets that leave between a read and its response
+  localparam int PARITY_READ_OFFSET = 19;       // a cycle before the flag read that meets a copy's parity set
 
   `include "esc_bench_body.svh"
 
