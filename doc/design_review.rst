@@ -529,3 +529,107 @@ grade's first assembly (runs R51 and R52), its partition's first sign-off run
      - The note gives the frozen SDC's figures.
      - Frozen SDC against the note's table (Timing constraints, Rebudget
        from flat timing)
+
+Release 1.3: row parity and its ECO
+===================================
+
+The row parity change (interface specification, Table store and Flags) and
+its ECO plan were reviewed against the specification, the bench, scan and
+clock gating, and timing at 0.833 ns, with the RTL, the ECO netlist and the
+first ECO layouts of both grades (runs R71 and R72) at hand. It gave cases 47
+to 56. Cases 47 to 49 are serious, and each has a test or run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 47
+     - The frame checksum is now taken over the stored words, parity bit
+       included. In a set with an odd number of rows whose bits 62:0 have
+       odd parity it moves by 0x80, so a page written by a release 1.2 part
+       reads back on a release 1.3 part with ``dec_checksum`` set. Sets 0, 2
+       and 7 of the default tables change.
+     - medium
+     - No change to the design: the checksum must cover what the lanes use.
+       The integration notes (Release 1.3) state the break, the changed
+       default sets and how firmware keeps both releases alike. The model's
+       vectors take the checksum of the stored words.
+     - ``model/test_esc_model.py``
+       ``test_default_set_checksums_before_and_after_parity``
+   * - 48
+     - The 1.2 GHz grade's design files did not run the new parity test, so
+       its bench, coverage and mutant runs would pass with the check broken.
+     - medium
+     - The grade's design files run ``+test=parity`` as the 1.05 GHz
+       grade's do.
+     - Sign-off ``bench`` and ``mutants`` of the 1.2 GHz release run
+   * - 49
+     - The ECO's changes were counted only by the project's own report, so
+       no sign-off check held the partition's ports, pins and outline, or the
+       top's cells, to release 1.2's.
+     - medium
+     - The partition's configurations name release 1.2's rebuilt layout in
+       ``[frozen]`` (ports, pins, pin order, outline, clock tree but for the
+       new flop). The top's final DEF is byte for byte release 1.2's, which
+       sign-off refuses as a start, so the top has no ``[frozen]``, and the
+       ECO report shows it unchanged.
+     - Sign-off ``frozen`` of the partition in both release runs,
+       ``make eco-report``
+   * - 50
+     - The parity test checks the same-cycle rule only as one of two
+       neighbouring FLAG_READs returning the flag, not at the cycle that the
+       specification gives, so a flag set one cycle late would pass.
+     - low
+     - Open: the bench measures the boundary and prints it, and a trace of
+       the RTL gives the specified cycle, but no test compares the two.
+     - open
+   * - 51
+     - The plan called the parity paths comfortable at 0.833 ns. The check
+       came out of synthesis as four full-adder stages, and ``flags[4]``
+       meets by 34.3 ps at 1.05 GHz and 25.9 ps at 1.2 GHz.
+     - low
+     - The plan gives the measured slacks of the three changed endpoints.
+       No change: both meet.
+     - Endpoint slack on the final layouts of R71 and R72, sign-off
+       ``slack`` of both release runs
+   * - 52
+     - The integration notes gave 1,656 flops for every partition chain and
+       a 9,092-cycle load.
+     - low
+     - The notes give chain 4 at 1,657 flops in the partition and 9,095 at
+       the top, and the load at 90.95 us.
+     - ``make scan-chiffchaff_esc`` at both grades
+   * - 53
+     - Scan shift and capture write the table store, so after a scan test
+       the rows hold arbitrary words and every copy sets ``table_parity``.
+     - low
+     - The specification (Clock, reset and test) and the integration notes
+       ask firmware to write all rows again after a scan test.
+     - none needed
+   * - 54
+     - The parity test upsets only ``u_codec2``'s bank at the top. An upset
+       in ``u_codec1`` would also catch one of the top's surviving mutants,
+       its table store's address bit 6 inverted at the macro pin.
+     - low
+     - Open: the top's mutant bar stays unmet either way (23 of 30 against
+       26).
+     - open
+   * - 55
+     - The SRAM model that sign-off runs as the table bank now carries the
+       bench's upset hook, a second process that writes its array, and a
+       lint run flags the array as driven from two processes.
+     - low
+     - Kept, and listed as a known weakness: the bench may not reach into
+       the design by name, and the hook acts only when the bench asks.
+     - Sign-off ``bench`` and ``gatesim``
+   * - 56
+     - The Ordering section said a ROW_READ returns the row as written,
+       where bit 63 now comes from the hardware.
+     - low
+     - It says as stored.
+     - none needed

@@ -368,3 +368,35 @@ The partition's slow and typical Liberty views are up to 5.6 ps optimistic in
 setup at some channel inputs against flat timing (Chiffchaff-ESC,
 Closed and open): a chip timing the grade with the views should keep that
 margin at the channel inputs, or time the partition flat.
+
+Release 1.3
+===========
+
+Release 1.3 adds row parity to the table store (interface specification,
+Table store and Flags) and was made as an ECO on the routed layouts of
+release 1.2 at both grades. For the chip:
+
+* Ports, pins, outlines, dies, modes, clocks and memories are unchanged. The
+  partition's LEF is byte for byte release 1.2's, and so are the top's DEF and
+  its own cells. The top's GDS merges the changed partition.
+* The flag word gains bit 4, ``table_parity``. Firmware that reads the flags
+  should treat it as a request to write the set's rows again.
+* ROW_READ returns bit 63 as the parity of bits 62:0, whatever bit 63 the host
+  wrote. The frame checksum is taken over the stored words, so in a set with
+  an odd number of rows whose bits 62:0 have odd parity it differs by 0x80
+  from release 1.2's. Of the model's default sets, sets 0, 2 and 7 change
+  (0x96 to 0x16, 0x18 to 0x98 and 0x2e to 0xae). A page written by a release
+  1.2 part in such a set reads back on a release 1.3 part with
+  ``dec_checksum`` set and its data intact. Firmware that sends bit 63 as the
+  parity of bits 62:0 gets the same words and checksums from both releases.
+* Scan shift and capture write the table store (Clock, reset and test). After
+  a scan test, firmware writes all 128 rows and reads the flags once.
+* Partition chain 4 has 1,657 flops and the others 1,656, and chain 4 of the
+  partition now inverts. At the top, chain 4 has 9,095 flops, inverting as
+  before, and is the longest, so a load takes 9,095 cycles, 90.95 us
+  at 100 MHz. The tester's chain definitions come from the new chain lists
+  (``build/LEVEL/scan_chains.txt``).
+* The Liberty views, SPEF, netlists and resolved SDC are written anew from the
+  changed partition. The resolved SDC may name other reference registers
+  than release 1.2's, since the mean clock arrival moved by a fraction of a
+  picosecond.

@@ -43,6 +43,11 @@ There is one clock, ``clk``, at both levels: 0.952 ns in functional mode and
 RTL ``scan_out`` is tied low and ``scan_in`` is unused. ``scan_en`` must be
 low in functional mode.
 
+With ``scan_en`` high the table store's bank is clocked and its write
+registers are on the chains, so shift and capture write arbitrary words, with
+any bit 63, into arbitrary rows. After a scan test every row must be written
+again and the flags read once, or the next table copies set table_parity.
+
 Ports of esc_codec
 ==================
 
@@ -278,7 +283,7 @@ Ordering
   ROW_WRITE is handled sees the set wholly before or wholly after the write,
   since each table copy is 16 consecutive reads that no configuration access
   splits.
-* A ROW_READ returns the row as written by every ROW_WRITE that arrived before
+* A ROW_READ returns the row as stored by every ROW_WRITE that arrived before
   it.
 * At most one ROW_READ or FLAG_READ may be outstanding per instance. Its
   response leaves between two segment packets, never inside one, and waits for

@@ -211,15 +211,24 @@ register and their XOR in bit 63, so the host's bit 63 never reaches the bank.
 The check is a 64-bit XOR on the table store's output register, gated by that
 register's valids for the two copies and the ROW_READ, and it sets a new flag
 flop, table_parity, bit 4 of the flag register, which grows from 4 to 5 flops.
-Each is one XOR tree of six levels after a register, and the check has the
-valid gate and the flag's set logic after it, about eight levels in all: about
-200 ps at 25 ps a level against the about 690 ps that 0.833 ns leaves for
-logic and wire (estimate), so timing is comfortable at either grade. Placed
-there, neither touches the SRAM paths, whose setup and hold rest on
-typical-only models (SRAM paths): the generator comes before the write data
+We estimated each tree at six levels after a register, about 200 ps, but
+synthesis built the check from full adders, and the path from the output
+register to the flag flop took about 720 ps at SS, mostly four full-adder sum
+stages. It meets with less to spare than we estimated:
+
+==========================================  ==========  ==========
+endpoint, setup slack at SS (final layout)  1.05 GHz    1.2 GHz
+==========================================  ==========  ==========
+``u_flags.flags[4]`` (check)                +34.3 ps    +25.9 ps
+``u_table_store.ram_write_data[63]``        +66.3 ps    +69.8 ps
+``u_egress.response_word[4]``               +331.2 ps   +197.0 ps
+==========================================  ==========  ==========
+
+Placed there, neither tree touches the SRAM paths, whose setup and hold rest
+on typical-only models (SRAM paths): the generator comes before the write data
 register and the check after the output register, and the read data still go
 straight from the bank into that register. The change was made as an ECO on
-the routed layouts of release 1.2 at both grades.
+the routed layouts of release 1.2 at both grades (Release 1.3 ECO below).
 
 Coded frame
 -----------
