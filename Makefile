@@ -29,6 +29,9 @@ $(error GRADE is empty (1.05 GHz) or 1200)
 endif
 export GRADE BUILD SDC_DIR
 
+# Release 1.3 is an ECO on release 1.2's layouts (RELEASE 1.3 below); ECO=0 builds from synthesis.
+ECO ?= 1
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
@@ -79,7 +82,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 synth-$(1): $(BUILD)/$(1)/synth.v
 synth: synth-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+SYNTH_LEVELS := $(if $(filter 1,$(ECO)),esc_codec,$(LEVELS))
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before, and writes its own .odb and .def. Every fix
@@ -136,7 +140,6 @@ pair_previous = $(word 2,$(subst :, ,$(1)))
 # takes it on in the stage 12_update. The top keeps its own cells and takes the new partition's
 # views. Stages 1 to 12 of both levels are the base's own. ECO=0 builds the new RTL from
 # synthesis instead, for comparison.
-ECO ?= 1
 BASE_COMMIT := 7cd334f
 BASE_THREADS := 8
 BASE_SOURCE := $(BUILD)/base/src
@@ -146,7 +149,7 @@ ECO_STITCH := u_flags.flags[4]$$_DFF_P_=u_flags.flags[3]$$_DFF_P_
 ECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 BASE_FILES := $(foreach level,$(LEVELS),$(addprefix $(BASE_BUILD)/$(level)/,$(foreach stage,$(wordlist 1,13,$(STAGES)),$(stage).odb $(stage).def) \
-	scan_chains.txt final/$(level).v))
+	scan_chains.txt synth.v final/$(level).v))
 
 ifeq ($(ECO),1)
 # The base's own make decides what it must rebuild, by the content of its inputs.
@@ -183,7 +186,17 @@ $(foreach level,$(LEVELS),$(foreach stage,$(wordlist 1,12,$(STAGES)),$(eval $(ca
 FLOORPLAN_CHAINS_esc_codec := --chains $(BASE_BUILD)/esc_codec/scan_chains.txt
 FLOORPLAN_CHAINS_chiffchaff_esc := --chains $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
 
-$(BUILD)/chiffchaff_esc/12_update.inputs: $(BUILD)/chiffchaff_esc/scan_chains.txt
+$(BUILD)/chiffchaff_esc/12_update.inputs: $(BUILD)/chiffchaff_esc/scan_chains.txt $(BUILD)/chiffchaff_esc/synth.v
+
+# The top's netlist is release 1.2's, so its synthesized netlist, which sign-off compares with
+# the routed one, is the base's too.
+$(BUILD)/chiffchaff_esc/synth.v: $(BASE_BUILD)/chiffchaff_esc/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+synth-chiffchaff_esc: $(BUILD)/chiffchaff_esc/synth.v
+synth: synth-chiffchaff_esc
+.PHONY: synth-chiffchaff_esc
 
 $(BUILD)/chiffchaff_esc/scan_chains.txt: $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
 	@mkdir -p $(@D)

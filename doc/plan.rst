@@ -1284,6 +1284,42 @@ one rebudget from flat timing. Any later RTL change needs a reason from a
 report, a review or a failing test, and CI proves every final netlist equal
 to the RTL.
 
+Release 1.1 moved the RTL freeze to commit ``862e4bd`` (the SRAM clock
+gates), and release 1.3 moves it to commit ``b532d9d``, the table store's row
+parity, for the reason given in the interface specification (Table store).
+Both grades' constraint sets stay frozen, since the change adds no port.
+
+Release 1.3 ECO
+===============
+
+The row parity came after both grades' layouts were closed, so we made it the
+way a late change is made on a closed block: on the routed databases, keeping
+every cell and wire that still serves.
+
+* The base is release 1.2's layout of each grade, rebuilt by the flow from
+  that release's commit at the same thread count. Its files are byte for
+  byte the release build's.
+* The ECO netlist is the base's routed netlist with the input logic of the
+  changed registers (``u_table_store.ram_write_data[63]``,
+  ``u_egress.response_word[4]``) and of the new ``u_flags.flags[4]`` copied
+  in from a synthesis of the new RTL, up to the registers and ports that it
+  reads, which keep their names. The new register is a scan flop on the
+  clock leaf and scan enable of ``flags[3]``, stitched after it in its chain,
+  so one chain grows by one flop. Cells that then drive nothing are
+  removed. The equivalence checker proves the ECO netlist equal to the new
+  RTL.
+* The routed base takes the ECO netlist in one stage: the cells that still
+  serve keep their places and wires, the new ones are placed beside their
+  loads, only the nets whose pins changed are routed again, and the detailed
+  router finishes them. The ECO stage then repairs timing if needed, and fill
+  and the final stage follow as in a full build.
+* The top keeps its own cells and wires and takes the new partition's views.
+  The partition's outline, pins and LEF do not change, so the top's layout is
+  release 1.2's.
+
+The figures of the ECO and of both grades' release runs are in the README
+(Release 1.3), the runs' records in ``runs/``.
+
 Open points
 ===========
 
