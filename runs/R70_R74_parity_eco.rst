@@ -118,3 +118,25 @@ slew (commit ``bc62f86``). The views and the tolerance are unchanged. On the
 1.2 GHz base every view then lies within 1.3 ps of flat timing (typical
 1.3, the others 0.0), and on R71's 1.05 GHz layouts within 0.0 ps. The check's
 tests show a bracket built from the late arrival failing.
+
+Checks seen to fail
+===================
+
+* The equivalence checker, given release 1.2's routed netlist against the new
+  RTL, reports NOT-EQUIVALENT (exit 1) with the difference at the table bank's
+  ``wd_in[63]`` after 14 frames, so the ECO netlist's proof can fail.
+* The new bench test fails on scratch copies of the RTL with the change broken:
+  the write parity removed (bit 63 read back wrong, a false flag 4, both
+  levels), the flag's read branch dropping bit 4 (only ``+test=parity`` fails,
+  "flag reads 20 cycles after the frame returned 00000, then 00000"), and the
+  flag word cut to four bits (``+test=parity`` fails, the older flags test
+  passes). With the upset put into the wrong partition at the top, it fails on
+  both instances.
+* Mutants drawn on the new lines under other draws than sign-off's own were
+  all caught, by ``+test=parity`` or by the older tests: ``flags[4]`` stuck at
+  0 in ``flags | set``, ``set[4]`` stuck at 1, ``^read_data`` stuck at 1, bit 4
+  of the reset constant inverted, and ``row_data_valid`` stuck at 0 in the
+  check. No draw landed on the write parity or on the flag word's bit 4, which
+  the scratch copies above cover. The partition's own draw passes at 26 of 30
+  (control 19 of 20); four other draws (seeds 7, 12, 17 and 20) score 24 of 30,
+  on survivors outside the parity logic.

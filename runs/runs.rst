@@ -669,3 +669,53 @@ beside this table.
      - 0 / 4,314 (all in SRAMs)
      - 132,240
      - 233.57 mW; routing passed; recorded (``R59_R68_release.rst``)
+   * - R70
+     - both
+     - release 1.2 rebuilt from commit 7cd334f at both grades, 8 threads: final DEF, GDS and views byte for byte R59's and R67's
+     - +25.4 / +7.7 (flow)
+     - 0
+     - +7.2 / +7.7
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - base of release 1.3 (``R70_R74_parity_eco.rst``)
+   * - R71
+     - both
+     - 1.05 GHz: ECO netlist proved, routed base updated, ECO stage, fill, final; top unchanged
+     - +25.4 (flow); +27.5 sign-off
+     - 0
+     - +7.2 (flow); +7.0
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - 92 cells added, 2 resized, 55 moved, 97.31% of wire untouched; 23 sign-off checks passed (bench groups aside), frozen 6 of 6 (``R70_R74_parity_eco.rst``)
+   * - R72
+     - both
+     - 1.2 GHz: the same ECO
+     - +10.5 (flow); +11.6 sign-off
+     - 0
+     - +7.7 (flow); +7.5
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - 92 added, 7 resized, 34 moved, 97.34% of wire untouched; 23 sign-off checks passed (bench groups aside) (``R70_R74_parity_eco.rst``)
+   * - R73
+     - both
+     - 1.05 GHz: the new RTL from synthesis (``ECO=0``), for comparison
+     - +14.0 sign-off
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - 50.98 mW, 84,937 cells; top +36.9 ps (flow) (``R70_R74_parity_eco.rst``)
+   * - R74
+     - both
+     - views check against flat timing at the matching clock edge and slews, both grades
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view within 1.3 ps (was 5.6 at the 1.2 GHz grade) (``R70_R74_parity_eco.rst``)
