@@ -13,7 +13,11 @@ built by its release run R45, and flat timing of both is run R45 too. Both
 levels' sign-off ran in R45 with ``--record``. The partition's passes all 28
 checks that apply (SIGNOFF PASS). The top's passes 27, ``levels`` and
 ``goals`` among them, and leaves ``mutants`` (23 of 30 caught) and ``drc``
-open as listed limits of those checks (SIGNOFF OPEN).
+open as listed limits of those checks (SIGNOFF OPEN). Release 1.3 changed the
+partition by an ECO on those layouts, with the same verdicts in its release
+runs R75 to R78 (Release 1.3 below). Where a figure below names R45, release
+1.3 gave the same or, for the partition, one within a fraction of a
+picosecond or a tenth of a milliwatt.
 
 The die is 485.892 x 272.160 um (R45) and the partition 195.372 x 131.760 um
 (R45). ``u_codec0`` and ``u_codec2`` stand R0 at x = 274.482 um, ``u_codec1``
@@ -364,10 +368,11 @@ takes that figure for its drop analysis; the subsystem draws 233.57 mW. The
 static drop is 0.33% (VDD) and 0.35% (VSS) in the partition and 1.36% and
 1.67% at the top, 1.69% and 2.03% over both levels, from the same bump map.
 
-The partition's slow and typical Liberty views are up to 5.6 ps optimistic in
-setup at some channel inputs against flat timing (Chiffchaff-ESC,
-Closed and open): a chip timing the grade with the views should keep that
-margin at the channel inputs, or time the partition flat.
+Release 1.2 called the partition's slow and typical Liberty views up to 5.6 ps
+optimistic in setup at some channel inputs against flat timing. That came
+from flat timing's bracket, which read setup at the late clock arrival; the
+views of both releases lie within 1.3 ps of the bracket as it is now taken
+(Release 1.3).
 
 Release 1.3
 ===========
@@ -396,6 +401,15 @@ release 1.2 at both grades. For the chip:
   before, and is the longest, so a load takes 9,095 cycles, 90.95 us
   at 100 MHz. The tester's chain definitions come from the new chain lists
   (``build/LEVEL/scan_chains.txt``).
+* Figures of the release runs, partition and top: at 1.05 GHz (R75, R77)
+  setup +27.5 and +53.7 ps, hold +7.0 and +7.9 ps, 51.26 and 214.17 mW; at
+  1.2 GHz (R78) +11.6 and +13.9 ps, +7.5 and +8.6 ps, 55.75 and 233.57 mW.
+  Flat timing meets every port in all four contexts at both grades, worst
+  +72.0 ps at 1.05 GHz and +7.5 ps at 1.2 GHz (``scan_in`` of ``u_codec3``
+  and ``u_codec2``).
+* The 1.2 GHz grade's views now lie within 1.3 ps of flat timing, and the
+  note above on their optimism at the channel inputs no longer holds: it came
+  from flat timing's bracket, not from the views (R74).
 * The Liberty views, SPEF, netlists and resolved SDC are written anew from the
   changed partition. The resolved SDC may name other reference registers
   than release 1.2's, since the mean clock arrival moved by a fraction of a

@@ -29,29 +29,29 @@ chiffchaff_esc_1200,timed_endpoints,82476
 chiffchaff_esc_1200,wire_length_um,495011
 esc_codec,bench_dec_lane_rate,0.9939
 esc_codec,bench_enc_lane_rate,0.9941
-esc_codec,cell_area_um2,11740.7
+esc_codec,cell_area_um2,11755
 esc_codec,core_area_um2,25531.2
 esc_codec,die_area_um2,25742.2
 esc_codec,excepted_endpoints,0
 esc_codec,exceptions,2
 esc_codec,hold_slack_ns,0.007046
 esc_codec,period_ns,0.952
-esc_codec,power_mw,51.2418
-esc_codec,setup_slack_ns,0.027167
-esc_codec,synth_cells,71458
-esc_codec,timed_endpoints,54840
-esc_codec,wire_length_um,541245
+esc_codec,power_mw,51.2599
+esc_codec,setup_slack_ns,0.027536
+esc_codec,synth_cells,71583
+esc_codec,timed_endpoints,54844
+esc_codec,wire_length_um,543802
 esc_codec_1200,bench_dec_lane_rate,0.9939
 esc_codec_1200,bench_enc_lane_rate,0.9941
-esc_codec_1200,cell_area_um2,11713.2
+esc_codec_1200,cell_area_um2,11727.7
 esc_codec_1200,core_area_um2,25531.2
 esc_codec_1200,die_area_um2,25742.2
 esc_codec_1200,excepted_endpoints,0
 esc_codec_1200,exceptions,2
 esc_codec_1200,hold_slack_ns,0.00749
 esc_codec_1200,period_ns,0.833
-esc_codec_1200,power_mw,55.734
-esc_codec_1200,setup_slack_ns,0.01144
-esc_codec_1200,synth_cells,71648
-esc_codec_1200,timed_endpoints,54840
-esc_codec_1200,wire_length_um,553998
+esc_codec_1200,power_mw,55.7533
+esc_codec_1200,setup_slack_ns,0.011564
+esc_codec_1200,synth_cells,71815
+esc_codec_1200,timed_endpoints,54844
+esc_codec_1200,wire_length_um,556244
