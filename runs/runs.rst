@@ -719,3 +719,43 @@ beside this table.
      - n/a
      - n/a
      - every view within 1.3 ps (was 5.6 at the 1.2 GHz grade) (``R70_R74_parity_eco.rst``)
+   * - R75
+     - both
+     - 1.05 GHz release run of 1.3 from a clean checkout at ``ed087c6``: base, ECO, partition sign-off; the top's run stopped for want of its synthesized netlist
+     - +27.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 25,531
+     - partition SIGNOFF PASS (29); own checks 9 of 10 until R77 (``R75_R79_release.rst``)
+   * - R76
+     - both
+     - 1.2 GHz layouts of both levels for release 1.3 from a clean checkout at ``ed087c6``
+     - +10.5 (flow)
+     - 0
+     - +7.7 (flow)
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - final DEF of both levels equal to R72's (``R75_R79_release.rst``)
+   * - R77
+     - chiffchaff_esc
+     - 1.05 GHz top's whole sign-off at ``d617652`` on R75's build: SIGNOFF OPEN on the two tool rows
+     - +53.7
+     - 0
+     - +7.9
+     - 0
+     - 0 / 4,422 (all in SRAMs)
+     - 132,240
+     - 214.17 mW; recorded; own checks then 10 of 10 (``R75_R79_release.rst``)
+   * - R78
+     - both
+     - 1.2 GHz release run of 1.3 on R76's build at ``d617652``: partition SIGNOFF PASS, top SIGNOFF OPEN on the two tool rows
+     - +11.6 / +13.9
+     - 0
+     - +7.5 / +8.6
+     - 0
+     - 0 / 4,314 (all in SRAMs)
+     - 25,531 / 132,240
+     - 55.75 and 233.57 mW; flat +7.5 ps; own checks 11 of 11, views check passed; recorded (``R75_R79_release.rst``)
