@@ -27,6 +27,18 @@ def router_violations(path):
     return counts[-1]
 
 
+def update_violations(path):
+    """The netlist update's router count, or None where the level took no new netlist."""
+    with open(path) as handle:
+        text = handle.read()
+    counts = [int(match.group(1)) for match in re.finditer(r"^router violations (\d+)$", text, re.M)]
+    if counts:
+        return counts[-1]
+    if re.search(r"^update: no netlist change$", text, re.M):
+        return None
+    raise ValueError("%s has neither a 'router violations' line nor the update's no-change line" % path)
+
+
 def eco_violations(path):
     """The ECO stage's router count, or None where its report says that it changed nothing."""
     with open(path) as handle:
@@ -72,14 +84,24 @@ def main():
         if not condition and not listed:
             failures += 1
 
+    # A layout made by an ECO on a routed base has the netlist update in place of detailed routing.
+    update = os.path.join(reports, "12_update.rpt")
     try:
-        violations = router_violations(os.path.join(reports, "12_detail_route.rpt"))
+        if os.path.exists(update):
+            violations = update_violations(update)
+        else:
+            violations = router_violations(os.path.join(reports, "12_detail_route.rpt"))
         eco = eco_violations(os.path.join(reports, "13_eco.rpt"))
         slacks = scene_slacks(os.path.join(reports, "15_final.rpt"))
     except (OSError, ValueError) as error:
         print("FAIL    %s" % error)
         return 1
-    expect(violations == 0, "routing", "router violations %d after detailed routing" % violations)
+    if not os.path.exists(update):
+        expect(violations == 0, "routing", "router violations %d after detailed routing" % violations)
+    elif violations is None:
+        print("ok      the level took no new netlist and kept its routed base")
+    else:
+        expect(violations == 0, "routing", "router violations %d after the netlist update's route" % violations)
     if eco is None:
         print("ok      the ECO stage changed nothing and routed nothing")
     else:

@@ -70,3 +70,41 @@ def test_eco_report_without_verdict_fails(run_check, case, tmp_path):
     status, output = run_check("check_routed.py", "esc_codec", "--reports", reports, "--pending", pending)
     assert status != 0
     assert "has neither a 'router violations' line nor the ECO's no-change line" in output
+
+
+def update_case(case, tmp_path, update_report):
+    reports = tmp_path / "reports"
+    shutil.copytree(case("routed/good"), reports)
+    (reports / "12_detail_route.rpt").unlink()
+    (reports / "12_update.rpt").write_text(update_report)
+    pending = tmp_path / "pending"
+    pending.write_text("")
+    return str(reports), str(pending)
+
+
+def test_clean_update_passes(run_check, case, tmp_path):
+    reports, pending = update_case(case, tmp_path, "router violations 0\nupdate: cells added 92, removed 0\n")
+    status, output = run_check("check_routed.py", "esc_codec", "--reports", reports, "--pending", pending)
+    assert status == 0, output
+    assert "ok      router violations 0 after the netlist update's route" in output
+
+
+def test_update_without_change_passes(run_check, case, tmp_path):
+    reports, pending = update_case(case, tmp_path, "update: no netlist change\n")
+    status, output = run_check("check_routed.py", "chiffchaff_esc", "--reports", reports, "--pending", pending)
+    assert status == 0, output
+    assert "ok      the level took no new netlist and kept its routed base" in output
+
+
+def test_update_violations_fail(run_check, case, tmp_path):
+    reports, pending = update_case(case, tmp_path, "router violations 5\n")
+    status, output = run_check("check_routed.py", "esc_codec", "--reports", reports, "--pending", pending)
+    assert status != 0
+    assert "FAIL    router violations 5 after the netlist update's route" in output
+
+
+def test_update_report_without_verdict_fails(run_check, case, tmp_path):
+    reports, pending = update_case(case, tmp_path, "update: cells added 92\n")
+    status, output = run_check("check_routed.py", "esc_codec", "--reports", reports, "--pending", pending)
+    assert status != 0
+    assert "has neither a 'router violations' line nor the update's no-change line" in output
