@@ -85,7 +85,7 @@ R73: the new RTL from synthesis, for comparison
 partition setup, SS    +27.5 ps (sign-off)   +14.0 ps (sign-off)
 partition hold, FF     +7.0 ps (sign-off)    +7.0 ps (sign-off)
 partition power        51.26 mW              50.98 mW
-partition cells        84,272                84,937
+partition cells        84,263                84,937
 top setup, flow        +57.3 ps              +36.9 ps
 top hold, flow         +8.0 ps               +8.8 ps
 top cells              42,146                42,132
