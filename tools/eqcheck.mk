@@ -7,6 +7,9 @@ THREADS ?= 4
 EQCHECK_WALL ?= 3600
 EQUIVALENCE_OUT ?= $(BUILD)/eq
 
+# The synthesis hints of each level; a level that is not synthesized names another folder.
+HINTS_esc_codec ?= $(BUILD)/esc_codec/stages
+HINTS_chiffchaff_esc ?= $(BUILD)/chiffchaff_esc/stages
 NETLIST_esc_codec ?= $(BUILD)/esc_codec/synth.v
 NETLIST_chiffchaff_esc ?= $(BUILD)/chiffchaff_esc/synth.v
 EQCHECK_SOURCES_esc_codec = $(sort $(wildcard rtl/esc_*.sv))
@@ -16,7 +19,7 @@ EQCHECK_BOXES_chiffchaff_esc = --blackbox esc_codec $(addprefix --lib ,$(SYNTH_E
 define eqcheck_rules
 equivalence-$(1): $$(NETLIST_$(1))
 	python3 tools/eqcheck/check.py $(1) $$(EQCHECK_SOURCES_$(1)) $$(EQCHECK_BOXES_$(1)) \
-		--netlist $$(NETLIST_$(1)) --hints $(BUILD)/$(1)/stages \
+		--netlist $$(NETLIST_$(1)) --hints $$(HINTS_$(1)) \
 		--out $(EQUIVALENCE_OUT)/$(1) --threads $(THREADS) --wall $(EQCHECK_WALL)
 
 .PHONY: equivalence-$(1)
