@@ -196,6 +196,7 @@ $(BUILD)/chiffchaff_esc/synth.v: $(BASE_BUILD)/chiffchaff_esc/synth.v
 
 synth-chiffchaff_esc: $(BUILD)/chiffchaff_esc/synth.v
 synth: synth-chiffchaff_esc
+HINTS_chiffchaff_esc := $(BASE_BUILD)/chiffchaff_esc/stages
 .PHONY: synth-chiffchaff_esc
 
 $(BUILD)/chiffchaff_esc/scan_chains.txt: $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
