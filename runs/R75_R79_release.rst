@@ -6,6 +6,12 @@ Both grades were built from clean checkouts of ``main`` with ``build/``
 empty, on 8 threads, with ``RECORD=1``: first release 1.2's layouts from
 commit ``7cd334f``, then the ECO, then sign-off.
 
+In a clone of depth 1, which lacks release 1.2's commit, the build stops at
+once::
+
+    release 1.3 is built on the layouts of release 1.2, commit 7cd334f, which this checkout's
+    history lacks: fetch the full history (git fetch --unshallow) or build with ECO=0
+
 R75 and R77: the 1.05 GHz grade
 ===============================
 
@@ -84,4 +90,18 @@ gives, release 1.2's 51.24 and 55.73 mW, 0.02 mW under release 1.3's.
 R79: the release bars
 =====================
 
-@@RELEASE@@
+``signoff run signoff/CONFIG.toml --release`` on the release runs' builds, each
+level into ``build/signoff_release/LEVEL`` of its grade, some of them side by
+side at 4 threads (partitions) and 8 (tops)::
+
+    SIGNOFF PASS esc_codec: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL chiffchaff_esc (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS esc_codec_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL chiffchaff_esc_1200 (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars accept no open item, so the tops fail on their two ``tool:``
+rows, as in releases 1.0 to 1.2. Every other check passes under the release
+bars, the partitions' ``frozen`` check included. The 1.05 GHz partition's run
+took 39 minutes and its top's 39, the 1.2 GHz partition's 39 and its top's 40. A first
+try of the 1.2 GHz partition's run, started beside two other sign-off runs,
+was stopped by our memory watch at 2 GB free and run again alone beside one.

@@ -759,3 +759,13 @@ beside this table.
      - 0 / 4,314 (all in SRAMs)
      - 25,531 / 132,240
      - 55.75 and 233.57 mW; flat +7.5 ps; own checks 11 of 11, views check passed; recorded (``R75_R79_release.rst``)
+   * - R79
+     - both
+     - ``--release`` of all four configurations on the release 1.3 builds
+     - as R75, R77, R78
+     - 0
+     - as R75, R77, R78
+     - 0
+     - 0 / 4,422 and 4,314 (all in SRAMs)
+     - 25,531 / 132,240
+     - both partitions SIGNOFF PASS (30), both tops SIGNOFF FAIL on mutants and drc only (``R75_R79_release.rst``)
