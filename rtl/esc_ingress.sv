@@ -93,6 +93,7 @@ module esc_ingress #(
   logic        segment_write;
   logic        segment_written;
   logic        segment_done;
+  logic        header_done;
   logic        page_push;
   logic        credit_add;
   logic        next_packet;
@@ -120,7 +121,10 @@ module esc_ingress #(
 
   assign segment_write = state == SEGMENT & head_valid & ~segment_word[5];
   assign segment_written = |(write_req & write_gnt);
-  assign segment_done = segment_written & segment_word == 6'd31;
+  // A segment's slot counts at its last data word, or at its packet's last beat if that
+  // comes earlier; a SEG_WRITE of its header alone counts at the header.
+  assign segment_done = segment_written & (segment_word == 6'd31 | beat_last);
+  assign header_done = start_segment & beat_last;
 
   assign access_req = (header_beat & beat_type == TYPE_ROW_READ & ~response_busy)
                     | (state == ROW & head_valid & ~copy_pending);
@@ -224,7 +228,7 @@ module esc_ingress #(
         if (round_release && round_release_parity == p[0]) begin
           filled[p] <= 6'd0;
         end
-        else if (segment_done && segment_parity == p[0]) begin
+        else if ((segment_done && segment_parity == p[0]) || (header_done && beat_parity == p[0])) begin
           filled[p] <= filled[p] + 6'd1;
         end
       end
