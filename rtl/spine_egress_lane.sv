@@ -56,6 +56,7 @@ module spine_egress_lane #(
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .in_valid(egr_valid),
+    .in_hold(1'b0),
     .in_ready(egr_ready),
     .in_data({egr_first, egr_last, egr_data}),
     .out_valid(beat_valid),

@@ -55,6 +55,8 @@ module spine_host_in (
   end
 
   // INPUT STATION
+  // Its ready is registered from the same term as host_in_credit_init, so no beat is taken
+  // while host_in_credit_init is high and the host's count matches the slots.
   spine_skid #(
     .WIDTH(134)
   ) u_input (
@@ -62,6 +64,7 @@ module spine_host_in (
     .rst_n(port_rst_n),
     .scan_en(scan_en),
     .in_valid(host_in_valid),
+    .in_hold(|lane_credit_init),
     .in_ready(host_in_ready),
     .in_data({host_in_first, host_in_last, header_target, host_in_data}),
     .out_valid(beat_valid),

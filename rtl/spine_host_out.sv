@@ -104,6 +104,7 @@ module spine_host_out #(
     .rst_n(port_rst_n),
     .scan_en(scan_en),
     .in_valid(send),
+    .in_hold(1'b0),
     .in_ready(merge_ready),
     .in_data(merge_data),
     .out_valid(host_out_valid),

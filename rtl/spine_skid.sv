@@ -7,6 +7,7 @@ module spine_skid #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
+  input  logic             in_hold,   // ready stays low in the cycle after one with in_hold high
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -44,7 +45,7 @@ module spine_skid #(
     end
     else begin
       spare_valid <= spare_valid_next;
-      in_ready <= ~spare_valid_next;
+      in_ready <= ~spare_valid_next & ~in_hold;
     end
   end
 
