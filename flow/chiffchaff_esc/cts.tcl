@@ -14,7 +14,7 @@ detailed_placement -max_displacement $max_displacement
 # unbuffered. It gets its buffer tree here, with the other nets that break a limit.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_case_port_nets
 detailed_placement -max_displacement $max_displacement
 check_placement
 
