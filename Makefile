@@ -29,9 +29,6 @@ $(error GRADE is empty (1.05 GHz) or 1200)
 endif
 export GRADE BUILD SDC_DIR
 
-# Release 1.3 is an ECO on release 1.2's layouts (RELEASE 1.3 below); ECO=0 builds from synthesis.
-ECO ?= 1
-
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
@@ -82,8 +79,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 synth-$(1): $(BUILD)/$(1)/synth.v
 synth: synth-$(1)
 endef
-SYNTH_LEVELS := $(if $(filter 1,$(ECO)),esc_codec,$(LEVELS))
-$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before, and writes its own .odb and .def. Every fix
@@ -132,124 +128,8 @@ STAGE_PAIRS := 2_macros:1_floorplan 3_pins:2_macros 4_power:3_pins 5_scan:4_powe
 pair_stage = $(word 1,$(subst :, ,$(1)))
 pair_previous = $(word 2,$(subst :, ,$(1)))
 
-# RELEASE 1.3: A FUNCTIONAL ECO ON THE LAYOUTS OF RELEASE 1.2
-# The table-store parity change is made on the routed databases of release 1.2 (commit
-# BASE_COMMIT), which the flow rebuilds from that commit's files in $(BUILD)/base, at the same
-# grade and thread count. The partition's netlist is the released routed one with the changed
-# registers' logic copied in from a synthesis of the new RTL (ECO netlist), and the routed base
-# takes it on in the stage 12_update. The top keeps its own cells and takes the new partition's
-# views. Stages 1 to 12 of both levels are the base's own. ECO=0 builds the new RTL from
-# synthesis instead, for comparison.
-BASE_COMMIT := 7cd334f
-BASE_THREADS := 8
-BASE_SOURCE := $(BUILD)/base/src
-BASE_BUILD := $(BASE_SOURCE)/$(BUILD)
-ECO_REGISTERS := u_table_store.ram_write_data[63]$$_DFFE_PP_ u_flags.flags[4]$$_DFF_P_ u_egress.response_word[4]$$_DFFE_PP_
-ECO_STITCH := u_flags.flags[4]$$_DFF_P_=u_flags.flags[3]$$_DFF_P_
-ECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-BASE_FILES := $(foreach level,$(LEVELS),$(addprefix $(BASE_BUILD)/$(level)/,$(foreach stage,$(wordlist 1,13,$(STAGES)),$(stage).odb $(stage).def) \
-	scan_chains.txt synth.v final/$(level).v))
-
-ifeq ($(ECO),1)
-# The base's own make decides what it must rebuild, by the content of its inputs.
-$(BUILD)/base/done: FORCE
-	@if ! git rev-parse --verify -q "$(BASE_COMMIT)^{commit}" > /dev/null; then \
-		echo "release 1.3 is built on the layouts of release 1.2, commit $(BASE_COMMIT), which this checkout's"; \
-		echo "history lacks: fetch the full history (git fetch --unshallow) or build with ECO=0"; \
-		exit 1; \
-	fi
-	@mkdir -p $(BASE_SOURCE)
-	@if [ "$$(cat $(BUILD)/base/commit 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ]; then \
-		rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) && \
-		git rev-parse $(BASE_COMMIT) > $(BUILD)/base/commit; \
-	fi
-	$(MAKE) --no-print-directory -C $(BASE_SOURCE) GRADE=$(GRADE) THREADS=$(BASE_THREADS) \
-		final-esc_codec views-esc_codec final-chiffchaff_esc > $(BUILD)/base/build.log 2>&1 || { tail -n 20 $(BUILD)/base/build.log; exit 1; }
-	$(call stamp,$(BASE_FILES))
-
-$(BASE_FILES): $(BUILD)/base/done
-	@test -f $@
-
-# Stages 1 to 12 are copied from the base, so that checks of the floorplan and placement read them.
-define base_stage_rules
-$(BUILD)/$(1)/$(2).odb: $(BASE_BUILD)/$(1)/$(2).odb
-	@mkdir -p $$(@D)
-	cp $$< $$@
-	cp $(BASE_BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).def
-
-$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
-endef
-$(foreach level,$(LEVELS),$(foreach stage,$(wordlist 1,12,$(STAGES)),$(eval $(call base_stage_rules,$(level),$(stage)))))
-
-# The floorplan check reads the placed base with the base's own chains.
-FLOORPLAN_CHAINS_esc_codec := --chains $(BASE_BUILD)/esc_codec/scan_chains.txt
-FLOORPLAN_CHAINS_chiffchaff_esc := --chains $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
-
-$(BUILD)/chiffchaff_esc/12_update.inputs: $(BUILD)/chiffchaff_esc/scan_chains.txt $(BUILD)/chiffchaff_esc/synth.v
-
-# The top's netlist is release 1.2's, so its synthesized netlist, which sign-off compares with
-# the routed one, is the base's too.
-$(BUILD)/chiffchaff_esc/synth.v: $(BASE_BUILD)/chiffchaff_esc/synth.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-synth-chiffchaff_esc: $(BUILD)/chiffchaff_esc/synth.v
-synth: synth-chiffchaff_esc
-HINTS_chiffchaff_esc := $(BASE_BUILD)/chiffchaff_esc/stages
-.PHONY: synth-chiffchaff_esc
-
-$(BUILD)/chiffchaff_esc/scan_chains.txt: $(BASE_BUILD)/chiffchaff_esc/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-# ECO NETLIST
-ECO_DIR := $(BUILD)/esc_codec/eco
-$(ECO_DIR)/eco.inputs: FORCE $(BUILD)/esc_codec/synth.v $(BASE_BUILD)/esc_codec/final/esc_codec.v
-	$(call stamp,$(BUILD)/esc_codec/synth.v $(BASE_BUILD)/esc_codec/final/esc_codec.v $(BASE_BUILD)/esc_codec/scan_chains.txt scripts/eco_netlist.py)
-
-$(ECO_DIR)/esc_codec.v $(BUILD)/esc_codec/scan_chains.txt &: $(ECO_DIR)/eco.inputs
-	@mkdir -p $(ECO_DIR)
-	python3 scripts/eco_netlist.py --released $(BASE_BUILD)/esc_codec/final/esc_codec.v --synthesized $(BUILD)/esc_codec/synth.v \
-		--chains $(BASE_BUILD)/esc_codec/scan_chains.txt --liberty $(ECO_LIBERTY) \
-		--registers $(foreach register,$(ECO_REGISTERS),'$(register)') --after '$(ECO_STITCH)' \
-		--out $(ECO_DIR)/esc_codec.v --chains-out $(BUILD)/esc_codec/scan_chains.txt > $(ECO_DIR)/eco.log
-	@head -n 4 $(ECO_DIR)/eco.log
-
-eco-netlist: $(ECO_DIR)/esc_codec.v
-
-# The ECO netlist and the routed one against the RTL, and both against the released netlist
-equivalence-eco: $(ECO_DIR)/esc_codec.v
-	$(MAKE) --no-print-directory equivalence-esc_codec NETLIST_esc_codec=$(ECO_DIR)/esc_codec.v EQUIVALENCE_OUT=$(BUILD)/eq_eco
-
-equivalence-eco-final: $(BUILD)/esc_codec/final/esc_codec.v
-	$(MAKE) --no-print-directory equivalence-esc_codec NETLIST_esc_codec=$(BUILD)/esc_codec/final/esc_codec.v EQUIVALENCE_OUT=$(BUILD)/eq_eco_final
-
-# A report of what the ECO changed: instances and nets against the released netlist, and cells
-# and wires against the released layout, of both levels
-eco-report: $(ECO_DIR)/esc_codec.v $(BUILD)/esc_codec/final/esc_codec.def $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.def
-	{ echo "ECO netlist against the released netlist"; \
-	  python3 scripts/eco_changes.py netlist $(BASE_BUILD)/esc_codec/final/esc_codec.v $(ECO_DIR)/esc_codec.v; \
-	  echo; echo "Routed partition netlist against the released one"; \
-	  python3 scripts/eco_changes.py netlist $(BASE_BUILD)/esc_codec/final/esc_codec.v $(BUILD)/esc_codec/final/esc_codec.v; \
-	  echo; echo "Partition layout against the released one"; \
-	  python3 scripts/eco_changes.py layout $(BASE_BUILD)/esc_codec/final/esc_codec.def $(BUILD)/esc_codec/final/esc_codec.def; \
-	  echo; echo "Top layout against the released one"; \
-	  python3 scripts/eco_changes.py layout $(BASE_BUILD)/chiffchaff_esc/final/chiffchaff_esc.def $(BUILD)/chiffchaff_esc/final/chiffchaff_esc.def; \
-	} > $(BUILD)/eco_report.txt
-	grep -v "^  removed" $(BUILD)/eco_report.txt
-.PHONY: eco-netlist equivalence-eco equivalence-eco-final eco-report
-
-# NETLIST CHANGE ON THE ROUTED BASE
-ECO_NETLIST_esc_codec := $(ECO_DIR)/esc_codec.v
-ECO_NETLIST_chiffchaff_esc :=
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_update,$(BASE_BUILD)/$(level)/13_eco.odb $(ECO_NETLIST_$(level)),\
-	$(BASE_BUILD)/$(level)/13_eco.def $(ECO_NETLIST_$(level)),INPUT=$(BASE_BUILD)/$(level)/13_eco.odb ECO_NETLIST=$(ECO_NETLIST_$(level)))))
-LAYOUT_PAIRS := 13_eco:12_update 14_fill:13_eco 15_final:14_fill
-else
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),1_floorplan,$(BUILD)/$(level)/synth.v,$(BUILD)/$(level)/synth.v,NETLIST=$(BUILD)/$(level)/synth.v)))
 LAYOUT_PAIRS := $(STAGE_PAIRS)
-endif
 $(foreach level,$(LEVELS),$(foreach pair,$(LAYOUT_PAIRS),$(eval $(call stage_rules,$(level),$(call pair_stage,$(pair)),$(BUILD)/$(level)/$(call pair_previous,$(pair)).odb,$(BUILD)/$(level)/$(call pair_previous,$(pair)).def,INPUT=$(BUILD)/$(level)/$(call pair_previous,$(pair)).odb))))
 
 define level_rules
@@ -394,10 +274,10 @@ views:
 # The floorplan check runs on both placed levels, and once on a partition whose banks all stand
 # R0, which it must refuse.
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).def $(BUILD)/$(level)/$(PLACED_STAGE).def)
-	python3 scripts/check_floorplan.py esc_codec --build $(BUILD) $(FLOORPLAN_CHAINS_esc_codec)
-	python3 scripts/check_floorplan.py chiffchaff_esc --build $(BUILD) $(FLOORPLAN_CHAINS_chiffchaff_esc)
+	python3 scripts/check_floorplan.py esc_codec --build $(BUILD)
+	python3 scripts/check_floorplan.py chiffchaff_esc --build $(BUILD)
 	sed '/fakeram_256x64 + FIXED/s/) FN ;/) N ;/' $(BUILD)/esc_codec/$(PLACED_STAGE).def > $(BUILD)/esc_codec/turned_banks.def
-	if python3 scripts/check_floorplan.py esc_codec --build $(BUILD) $(FLOORPLAN_CHAINS_esc_codec) --placed $(BUILD)/esc_codec/turned_banks.def \
+	if python3 scripts/check_floorplan.py esc_codec --build $(BUILD) --placed $(BUILD)/esc_codec/turned_banks.def \
 		> $(BUILD)/esc_codec/turned_banks.log; then \
 		echo "the floorplan check passed banks that face away from their pin channels"; exit 1; fi
 	grep "FAIL" $(BUILD)/esc_codec/turned_banks.log
@@ -420,10 +300,6 @@ SIGNOFF_CHECKS := flat-timing own-checks check-views check-resolved-sdc check-fl
 # The 1.2 GHz grade's SDC name their reference registers, which must stay within the guard band
 ifneq ($(GRADE),)
 SIGNOFF_CHECKS += check-reference-offset
-endif
-# Release 1.3's ECO netlist and routed netlist are proven against the RTL
-ifeq ($(ECO),1)
-SIGNOFF_CHECKS += equivalence-eco equivalence-eco-final eco-report
 endif
 
 signoff:

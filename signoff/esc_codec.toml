@@ -7,14 +7,6 @@ synth = "build/esc_codec/synth.v"
 def = "build/esc_codec/final/esc_codec.def"
 gds = "build/esc_codec/final/esc_codec.gds"
 
-# RELEASE 1.3 ECO
-# The layout of release 1.2, rebuilt from its commit, is the start of the parity change's ECO.
-[frozen]
-start = "build/base/src/build/esc_codec/final/esc_codec.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_flags.flags[4]*"]
-reason = "the ECO adds the table_parity flag flop, a new sink of the partition's clock tree"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/esc_codec_func.sdc"]

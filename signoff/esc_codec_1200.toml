@@ -7,14 +7,6 @@ synth = "build/g1200/esc_codec/synth.v"
 def = "build/g1200/esc_codec/final/esc_codec.def"
 gds = "build/g1200/esc_codec/final/esc_codec.gds"
 
-# RELEASE 1.3 ECO
-# The layout of release 1.2, rebuilt from its commit, is the start of the parity change's ECO.
-[frozen]
-start = "build/g1200/base/src/build/g1200/esc_codec/final/esc_codec.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_flags.flags[4]*"]
-reason = "the ECO adds the table_parity flag flop, a new sink of the partition's clock tree"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/g1200/esc_codec_func.sdc"]
