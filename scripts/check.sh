@@ -75,9 +75,8 @@ step xcheck_esc_codec make xcheck-esc_codec
 step xcheck_chiffchaff_esc make xcheck-chiffchaff_esc
 
 # LAYOUT AT FULL SIZE, THROUGH ROUTING AND EXTRACTION
-# Each grade's layout is release 1.2's, rebuilt from its commit, with the ECO of release 1.3 on
-# it. The 1.2 GHz grade's runs beside the 1.05 GHz one, in its own build folder and at the same
-# pinned thread count as its release run, and is joined below.
+# The 1.2 GHz grade's layout runs beside the 1.05 GHz one, in its own build folder and at the
+# same pinned thread count as its release run, and is joined below.
 mkdir -p build/check
 make GRADE=1200 THREADS=8 layout >build/check/grade_layout.log 2>&1 &
 grade_layout_pid=$!
@@ -90,11 +89,6 @@ step routed_chiffchaff_esc python3 scripts/check_routed.py chiffchaff_esc
 step utilization make check-utilization
 step slvt make check-slvt
 step bumps python3 scripts/bump_sources.py --check
-
-# RELEASE 1.3 ECO
-# The ECO netlist against the new RTL, and what the ECO changed against release 1.2's layout
-step equivalence_eco make equivalence-eco
-step eco_report make eco-report
 
 # ROUTED NETLISTS
 step equivalence_esc_codec make equivalence-esc_codec NETLIST_esc_codec=build/esc_codec/final/esc_codec.v EQUIVALENCE_OUT=build/eq_final
@@ -135,8 +129,6 @@ step grade_flat_timing make GRADE=1200 flat-timing
 step grade_flat_slack python3 scripts/check_flat_slack.py --summary build/g1200/flat/summary.tsv
 step grade_port_clocks make GRADE=1200 check-port-clocks
 step grade_reference_offset make GRADE=1200 check-reference-offset-selftest
-step grade_equivalence_eco make GRADE=1200 equivalence-eco equivalence-eco-final
-step grade_eco_report make GRADE=1200 eco-report
 
 echo
 if [ "$failed" -gt 0 ]; then
