@@ -65,6 +65,7 @@ early_step() {
 
 # SPECIFICATION AND RTL
 step lock signoff lock
+step portable python3 scripts/check_portable.py
 step model python3 -m pytest -q model
 step check_tests python3 -m pytest -q tests/checks
 step unit make unit
