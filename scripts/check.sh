@@ -71,7 +71,7 @@ step check_tests python3 -m pytest -q tests/checks
 step unit make unit
 step lanes make lanes-refused
 step bench_esc_codec signoff_step esc_codec lock,design,bench,coverage,mutants
-step bench_chiffchaff_esc signoff_step chiffchaff_esc lock,design,bench,coverage
+step bench_chiffchaff_esc signoff_step chiffchaff_esc lock,design,bench,coverage,mutants
 step xcheck_esc_codec make xcheck-esc_codec
 step xcheck_chiffchaff_esc make xcheck-chiffchaff_esc
 
