@@ -65,7 +65,8 @@
    "+test=reset_frame +seed=8",
    "+test=steering +seed=9",
    "+test=reset_state +seed=12 +verilator+rand+reset+2",
-   "+test=parity +seed=13"
+   "+test=parity +seed=13",
+   "+test=reset_hold,short_segment +seed=14"
   ]
  },
  "spec": "doc/interface.rst",

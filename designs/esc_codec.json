@@ -57,7 +57,9 @@
    "+test=reset_config +seed=7",
    "+test=reset_frame +seed=8",
    "+test=reset_config +seed=12 +verilator+rand+reset+2",
-   "+test=parity +seed=13"
+   "+test=parity +seed=13",
+   "+test=short_segment +seed=14",
+   "+test=reset_hold +seed=15"
   ]
  },
  "spec": "doc/interface.rst",

@@ -8,6 +8,7 @@ logic [7:0] scan_out;
 real period_ns = 0.952;
 longint cycle = 0;
 string test = "workload";
+int tests_left = 0;                              // tests of the run after this one
 int seed = 1;
 int errors = 0;
 longint first_error = 0;
@@ -167,6 +168,9 @@ tb_page feed_page [NINST];
 bit feed_cut [NINST];
 bit drop_cut_pages = 0;                          // segments left of a page that a reset cut are not sent
 bit stop_at_reset = 0;                           // the next reset also stops the traffic
+tb_packet reset_offer = null;                    // offered from the first edge of the next reset, credit or not
+tb_packet held_packet = null;                    // the last such packet
+tb_packet void_moved = null;                     // the last packet that moved while credit_init was high
 
 // PROGRESS
 longint last_progress = 0;
@@ -472,7 +476,8 @@ function automatic void tx_word(int p, logic [31:0] data, logic first, logic las
     return;
   end
   page = tx_page[p];
-  if (!tx_bad[p] && data !== page.frame[tx_pos[p]]) begin
+  if (!tx_bad[p] &&
+      (data & ~page.frame_mask[tx_pos[p]]) !== (page.frame[tx_pos[p]] & ~page.frame_mask[tx_pos[p]])) begin
     fail($sformatf("chan_tx%0d page %0d word %0d: expected %08h, got %08h", p, page.id, tx_pos[p],
                    page.frame[tx_pos[p]], data));
     tx_bad[p] = 1;
@@ -992,6 +997,12 @@ function automatic void bench_step();
     if (reset_prev) begin
       reset_bookkeeping();
       closed_reported = 0;
+      if (reset_offer != null && host_packet == null && !host_offer) begin
+        held_packet = reset_offer;
+        reset_offer = null;
+        host_load(held_packet);
+        host_offer = 1;
+      end
     end else if (reset_edges >= CLOSE_EDGES)
       check_closed(1);
     reset_edges++;
@@ -999,11 +1010,8 @@ function automatic void bench_step();
     ready_seen = 0;
   end else begin
     reset_edges = 0;
-    if (!reset_prev) begin
+    if (!reset_prev)
       release_cycle = cycle;
-      for (int i = 0; i < NINST; i++)
-        credit[i] = TB_CREDITS;
-    end
     if (reset_quiet) begin
       if (any_ready_or_valid())
         reset_quiet = 0;
@@ -1036,10 +1044,22 @@ function automatic void bench_step();
           fail($sformatf("instance %0d: credit pulse with every slot free", i));
       end
     end
+    // When credit_init falls the host sets its count to every slot, whatever it held
     if (credit_init_prev && !host_credit_init)
-      for (int i = 0; i < NINST; i++)
+      for (int i = 0; i < NINST; i++) begin
         credit_void[i] = 0;
+        credit[i] = TB_CREDITS;
+      end
     if (host_valid && host_ready) begin
+      // No beat moves while the credit count is void, reported once for each packet
+      if (host_credit_init !== 1'b0 && host_packet != void_moved) begin
+        fail($sformatf("instance %0d: beat %0d of a packet of type %0h moved while credit_init is high",
+                       host_packet.inst, host_beat, host_packet.kind()));
+        void_moved = host_packet;
+      end
+      if (host_packet == held_packet && host_beat == 0)
+        $display("header held through the reset moved %0d cycles after the first edge that sampled rst_n high",
+                 cycle - release_cycle);
       host_moved();
       moved = 1;
     end
@@ -1355,7 +1375,8 @@ task automatic finish_run();
              packets_out[i]);
   $display("test %s: %0d resets, %0d configuration reads checked, longest response wait %0d segment packets", test,
            resets, reads_checked, wait_most);
-  finish_bench();
+  if (tests_left == 0 || errors != 0)
+    finish_bench();
 endtask
 
 function automatic real lane_rate(longint words, longint first, longint last);
@@ -2415,8 +2436,93 @@ task automatic test_parity();
   finish_run();
 endtask
 
+// SHORT SEGMENTS
+// A SEG_WRITE may end before its last data word, down to its header alone. That leaves its own segment
+// unspecified, and nothing else: the page's other 63 segments code exactly, every credit comes back, and
+// the pages after it code exactly both ways.
+
+// A SEG_WRITE of the page's segment that ends with host beat beats - 1, the header being beat 0
+function automatic tb_packet short_packet(tb_page page, int seg, int beats);
+  tb_packet packet;
+  int words;
+  packet = page_packet(page, seg, 1);
+  words = HOST_BITS > 64 ? 2 * (beats - 1) : beats - 1;
+  while (packet.words.size() > 1 + words)
+    void'(packet.words.pop_back());
+  page.loose[seg] = 1;
+  return packet;
+endfunction
+
+// One page for each length from one beat short of a full SEG_WRITE down to the header alone, with the
+// short segment at a different place in each. At the top the lengths go round the four instances.
+task automatic test_short_segment();
+  int longest;
+  int beats;
+  int seg;
+  int inst;
+  tb_page page;
+  longest = host_beat_of(tb_words);
+  load_tables();
+  max_cycles = cycle + 60000 + (TB_ROUNDS * TB_ROUND_CYCLES + 1500) * (longest / NINST + 2);
+
+  // An exact page first writes every bank slot, so that the words a short segment leaves are known bits
+  for (int i = 0; i < NINST; i++)
+    queue_page(new_page(i, i, 0));
+  for (int j = 0; j < longest; j++) begin
+    inst = j % NINST;
+    beats = longest - j;
+    seg = (j == longest - 2) ? 0 : (5 + 29 * j) % 64;
+    page = new_page(inst, (inst + j / NINST) % 4, j % 7);
+    for (int s = 0; s < tb_segments; s++)
+      host_queue[inst].push(s == seg ? short_packet(page, s, beats) : page_packet(page, s, 1));
+  end
+  for (int i = 0; i < NINST; i++)
+    queue_page(new_page(i, (i + 2) % 4, 6));
+  wait_idle();
+  finish_run();
+endtask
+
+// HEADER HELD THROUGH A RESET
+// From the cycle after the first edge that samples rst_n low the host offers the header of segment 0 of a
+// page to channel 0, and holds it there as a sender does. It may move only once credit_init has fallen, so
+// that the host's count, set to every slot then, matches the free slots, and the page codes exactly.
+task automatic test_reset_hold();
+  tb_page page;
+  load_tables();
+  page = new_page(0, 0, 3);
+  reset_offer = page_packet(page, 0, 1);
+  pulse_reset(RESET_CYCLES);
+  if (held_packet == null || held_packet.page != page)
+    fail("the header was not offered through the reset");
+  for (int seg = 1; seg < tb_segments; seg++)
+    host_queue[0].push(page_packet(page, seg, 1));
+  wait_idle();
+  wait_cycles(200);
+  for (int i = 0; i < NINST; i++)
+    if (credit[i] != TB_CREDITS)
+      fail($sformatf("instance %0d: the host holds %0d credits for %0d free slots", i, credit[i], TB_CREDITS));
+  finish_run();
+endtask
+
+// +test= names a test, or several with commas between them that run one after another
 task automatic run_test();
+  string names [$];
+  int from;
   wait_cycles(2);
+  from = 0;
+  for (int k = 0; k <= test.len(); k++)
+    if (k == test.len() || test[k] == ",") begin
+      names.push_back(test.substr(from, k - 1));
+      from = k + 1;
+    end
+  for (int k = 0; k < names.size(); k++) begin
+    test = names[k];
+    tests_left = names.size() - 1 - k;
+    run_one_test();
+  end
+endtask
+
+task automatic run_one_test();
   case (test)
     "workload": test_workload();
     "backpressure": test_backpressure();
@@ -2428,6 +2534,8 @@ task automatic run_test();
     "reset_state": test_reset_state();
     "reset_frame": test_reset_frame();
     "parity": test_parity();
+    "short_segment": test_short_segment();
+    "reset_hold": test_reset_hold();
     default: run_level_test();
   endcase
 endtask

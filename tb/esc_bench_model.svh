@@ -277,6 +277,8 @@ class tb_page;
   bit overrun;
   tb_symbols_t symbols [64];
   logic [31:0] frame [];
+  bit loose [64];                                // segments sent short, whose symbols are not specified
+  logic [31:0] frame_mask [];                    // frame bits that carry a loose segment's symbols
 
   function new(int id, int inst, logic [3:0] channel, logic [2:0] table_set, logic [15:0] tag);
     this.id = id;
@@ -329,6 +331,16 @@ class tb_page;
             count -= 32;
           end
         end
+    frame_mask = new[TB_FRAME_WORDS];
+    for (int w = 0; w < TB_FRAME_WORDS; w++)
+      frame_mask[w] = '0;
+    for (int k = 0; k < tb_segments; k++)
+      if (loose[k])
+        for (int n = 0; n < TB_SYMBOLS; n++)
+          for (int b = 0; b < 3; b++) begin
+            pos = tb_symbol_offset(k, n) + b;
+            frame_mask[pos / 32][pos % 32] = 1'b1;
+          end
   endfunction
 endclass
 
