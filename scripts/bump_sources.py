@@ -132,7 +132,7 @@ def main():
     parser.add_argument("--row-pitch", type=float, default=40.0)
     parser.add_argument("--columns-between", type=int, default=5, help="column pitches between the partition columns")
     parser.add_argument("--points", type=int, default=3, help="source points on each strap under a pad")
-    parser.add_argument("--partition-mw", type=float, default=51.24, help="each partition's power from its own sign-off run (R42)")
+    parser.add_argument("--partition-mw", type=float, default=50.83, help="each partition's power from its own sign-off run (R81)")
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs from what the DEF gives")
     args = parser.parse_args()
     try:
