@@ -395,7 +395,8 @@ release 1.2 at both grades. For the chip:
   ``dec_checksum`` set and its data intact. Firmware that sends bit 63 as the
   parity of bits 62:0 gets the same words and checksums from both releases.
 * Scan shift and capture write the table store (Clock, reset and test). After
-  a scan test, firmware writes all 128 rows and reads the flags once.
+  a scan test ``rst_n`` is held low for its minimum length, then every row is
+  written again and the flags read once.
 * Partition chain 4 has 1,657 flops and the others 1,656, and chain 4 of the
   partition now inverts. At the top, chain 4 has 9,095 flops, inverting as
   before, and is the longest, so a load takes 9,095 cycles, 90.95 us

@@ -23,21 +23,23 @@ There is one clock, ``clk``, at both levels: 0.952 ns in functional mode and
   ``*_valid`` output is low, ``ing_credit`` is low and ``ing_credit_init`` is
   high.
 * A reset clears all state except the table store contents, which survive it.
-  Pages, segments, frames and responses in flight are lost. The sticky flags
-  are cleared.
+  Pages, segments, frames and responses in flight are lost. A ROW_WRITE in
+  flight at a reset is either stored whole or lost. The sticky flags are
+  cleared.
 * The host buffer and the LDPC engines keep running through our reset, so
   every stream marks its packet or frame starts with ``_first``. After reset
   each input drops beats until a beat with ``_first``.
-* The partition accepts transfers at most 4 cycles after ``rst_n`` rises,
-  the top at most 12 cycles after.
+* The partition accepts transfers at most 4 cycles after reset, the top at
+  most 12, counted from the first edge that samples ``rst_n`` high: a beat
+  offered then has moved, and ``ing_credit_init`` (``host_in_credit_init``) is
+  low, by the 4th (12th) edge after it.
 * At the top ``host_in_ready`` and ``host_out_valid`` are low from the first
   edge that samples ``rst_n`` low. The top passes its reset to the partitions
   through a three-stage pipeline, so every ``chan_tx{c}_valid`` and
   ``chan_rx{c}_ready`` is low, ``host_in_credit`` is low and
   ``host_in_credit_init`` is high from the fourth such edge. The partitions'
-  logic is not in reset before then.
-  ``host_in_ready`` may rise before ``host_in_credit_init`` falls, for
-  configuration packets.
+  logic is not in reset before then. ``host_in_ready`` stays low until
+  ``host_in_credit_init`` falls.
 
 ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` serve full scan. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unused. ``scan_en`` must be
@@ -45,8 +47,8 @@ low in functional mode.
 
 With ``scan_en`` high the table store's bank is clocked and its write
 registers are on the chains, so shift and capture write arbitrary words, with
-any bit 63, into arbitrary rows. After a scan test every row must be written
-again and the flags read once, or the next table copies set table_parity.
+any bit 63, into arbitrary rows. After a scan test ``rst_n`` is held low for
+its minimum length, then every row is written again and the flags read once.
 
 Ports of esc_codec
 ==================
@@ -67,7 +69,7 @@ ing_ready            out    1
 ing_data             in     64
 ing_first            in     1     first beat of a packet (its header)
 ing_last             in     1     last beat of a packet
-ing_credit           out    1     one pulse for each freed segment slot
+ing_credit           out    1     a segment slot freed (Credits)
 ing_credit_init      out    1     high while the credit count is void
 egr_valid            out    1     stream out, to the spine
 egr_ready            in     1
@@ -164,7 +166,8 @@ type    name        direction  beats after the header
 ======  ==========  =========  =============================================
 
 An input packet of any other type is dropped whole. A packet whose beat count
-differs from the table has no specified effect beyond that packet.
+differs from the table may leave anything in its own segment, row or response,
+and every later packet is handled as specified.
 
 Pages and segments
 ==================
@@ -183,11 +186,13 @@ Credits
 
 Ingress has 4 x LANES segment slots (two rounds). After reset the host may
 send 4 x LANES SEG_WRITE packets to the instance, and one more for each
-``ing_credit`` pulse. ``ing_credit_init`` is high from reset until the
+credit returned. Each cycle in which ``ing_credit`` (``host_in_credit[i]``) is
+high returns one credit. ``ing_credit_init`` is high from reset until the
 instance is ready again. When it falls, the host sets its count for the
-instance to 4 x LANES, whatever it held. A host that sends SEG_WRITE only
-against credit never finds ingress full for long: it waits at most for the
-bank cycles that the lanes take. Configuration packets need no credit.
+instance to 4 x LANES, whatever it held. A SEG_WRITE beat sent against credit
+waits at most 15 cycles on ``ing`` and 16 on ``host_in``, except that a
+ROW_WRITE waiting for a page's table copy holds ingress until the copy is
+made. Configuration packets need no credit.
 
 After reset, ingress drops SEG_WRITE packets until one with index 0 and
 returns one credit for each dropped packet, so a page cut by reset is
@@ -272,6 +277,15 @@ takes its header. For table_parity that gives the following timing:
   earlier may return some, all or none of a copy's errors, and the rest are in
   the next one.
 
+The other flags are seen at the ports in the same way. A FLAG_READ accepted on
+``ing`` after the last word of a round has moved on ``chan_tx`` returns the
+enc_overrun of that round's segments. One accepted after a segment's SEG_READ
+header has moved on ``egr`` returns that segment's dec_underrun and dec_tail,
+and one accepted after the first SEG_READ of a frame has moved on ``egr`` the
+frame's dec_checksum. At the top the same holds on ``host_in``, ``chan_tx``
+and ``host_out``. A FLAG_READ accepted earlier may return such an error or
+leave it for the next.
+
 Ordering
 --------
 
@@ -331,12 +345,12 @@ Decoder, for each received symbol s:
    bit past data bit 2048 (shifted out or still in L) is 1, it adds one at
    data bit 2048, with the carry carried through.
 
-The bits shifted out, counted from the first, are bit 0 (always 0 after all
-carries, and dropped), then data bits 1 to 2048, then bits past the data. A
-segment that reaches symbol 832 without its cut-off sets dec_underrun. Its
-data are the bits shifted out followed by the 9 bits of L, truncated to 2048
-bits, or filled with zeros up to 2048 bits. Every segment gives exactly 32
-words.
+The bits shifted out, counted from the first, are bit 0 (0 for any symbols
+that an encoder makes, and always dropped), then data bits 1 to 2048, then
+bits past the data. A segment that reaches symbol 832 without its cut-off sets
+dec_underrun. Its data are the bits shifted out followed by the 9 bits of L,
+truncated to 2048 bits, or filled with zeros up to 2048 bits. Every segment
+gives exactly 32 words.
 
 Decoded data words are written once each. Carries are resolved by holding the
 last word that is not all ones and a count of the all-ones words after it.
@@ -385,18 +399,22 @@ Decoded segments
 Egress sends each decoded segment as a SEG_READ packet once its round is
 decoded, in page order. Its header holds type 0x9, the rx port number in bits
 5:4, 0 in bits 7:6 (the spine sets them to the instance), the set and the tag of the frame,
-the segment index, and the error bit. The error bit is set when the frame's
-checksum differed, or the segment underran, or it had a nonzero tail symbol.
+the segment index and the error bit, and all other bits are 0. The error bit
+is set when the frame's checksum differed, or the segment underran, or it had
+a nonzero tail symbol.
 
 Throughput
 ==========
 
 With the host keeping to its credits and sending ahead, every ``chan_tx`` port
 ready and every LDPC decoder offering its frame words without gaps, each
-direction codes one symbol per lane per cycle: over a sustained workload the
-lanes step in at least 99% of the cycles from the first symbol to the last.
-A coded frame then moves at 0.75 words a cycle at 8 lanes. The table copy at a
-page start and the first words of a segment are the only planned pauses.
+direction codes one symbol per lane per cycle: over a sustained workload of
+scrambled page data the lanes step in at least 99% of the cycles from the
+first symbol to the last. A coded frame then moves at 0.75 words a cycle at
+8 lanes. The table copy at a page start, the first words of a segment and the
+decoder's write-out of a run of all-ones words that a carry could have
+reached, at most n + 1 cycles for a run of n words, are the only planned
+pauses.
 
 Spine
 =====
@@ -409,10 +427,9 @@ Spine
   which becomes one (its low half).
 * SEG_WRITE packets go to instance channel[3:2]. Other packets go to the
   instance field, or to all four when broadcast is set.
-* ``host_in_credit[i]`` pulses once for each ``ing_credit`` pulse of instance
-  i, in order and without loss. ``host_in_credit_init`` is high from reset
-  until every instance is ready again, with the same meaning as at the
-  partition.
+* ``host_in_credit[i]`` returns the credits of instance i, in order and
+  without loss. ``host_in_credit_init`` is high from reset until every
+  instance is ready again, with the same meaning as at the partition.
 * Latency: on an idle path each 64-bit half of an accepted ``host_in`` beat
   is in the instance's ingress input register at most 4 cycles after the
   cycle of its acceptance, with the same count for all four instances.

@@ -270,10 +270,10 @@ bypass, and the lane emits one symbol every cycle.
 
 The decoder resolves carries with a pending word and a count of the all-ones
 words after it, so no bank word is written twice. When a carry resolves the
-run is written out, which can stall the lane array for a few cycles. At the
-cut-off the decoder rounds its low value up, as the interface specification
-gives (Interval update), because truncating there decodes the last data bits
-one too low.
+run is written out, which can stall the lane array for at most n + 1 cycles
+for a run of n all-ones words. At the cut-off the decoder rounds its low value
+up, as the interface specification gives (Interval update), because truncating
+there decodes the last data bits one too low.
 
 Segment length
 --------------
