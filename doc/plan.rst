@@ -227,8 +227,7 @@ endpoint, setup slack at SS (final layout)  1.05 GHz    1.2 GHz
 Placed there, neither tree touches the SRAM paths, whose setup and hold rest
 on typical-only models (SRAM paths): the generator comes before the write data
 register and the check after the output register, and the read data still go
-straight from the bank into that register. The change was made as an ECO on
-the routed layouts of release 1.2 at both grades (Release 1.3 ECO below).
+straight from the bank into that register.
 
 Coded frame
 -----------
@@ -1285,40 +1284,41 @@ report, a review or a failing test, and CI proves every final netlist equal
 to the RTL.
 
 Release 1.1 moved the RTL freeze to commit ``862e4bd`` (the SRAM clock
-gates), and release 1.3 moves it to commit ``b532d9d``, the table store's row
-parity, for the reason given in the interface specification (Table store).
-Both grades' constraint sets stay frozen, since the change adds no port.
+gates), release 1.3 to commit ``b532d9d``, the table store's row parity, for
+the reason given in the interface specification (Table store), and release 1.4
+to commit ``e4118a4``. Release 1.4 mends two faults that failing tests showed:
+ingress counts a short SEG_WRITE's slot at its last beat (``b39ac68``), and
+the top's host input keeps its ready low while ``host_in_credit_init`` is high
+(``e4118a4``). Both grades' constraint sets stay frozen, since no change adds
+a port.
 
-Release 1.3 ECO
-===============
+Late changes on routed layouts
+==============================
 
-The row parity came after both grades' layouts were closed, so we made it the
-way a late change is made on a closed block: on the routed databases, keeping
-every cell and wire that still serves.
+A change that comes after a grade's layouts are closed, and touches only the
+partition's logic, is made on the routed databases, keeping every cell and
+wire that still serves. Release 1.3's row parity was made so:
 
-* The base is release 1.2's layout of each grade, rebuilt by the flow from
-  that release's commit at the same thread count. Its files are byte for
-  byte the release build's.
+* The base is the released layout of each grade, rebuilt by the flow from the
+  release's commit at the same thread count.
 * The ECO netlist is the base's routed netlist with the input logic of the
-  changed registers (``u_table_store.ram_write_data[63]``,
-  ``u_egress.response_word[4]``) and of the new ``u_flags.flags[4]`` copied
-  in from a synthesis of the new RTL, up to the registers and ports that it
-  reads, which keep their names. The new register is a scan flop on the
-  clock leaf and scan enable of ``flags[3]``, stitched after it in its chain,
-  so one chain grows by one flop. Cells that then drive nothing are
-  removed. The equivalence checker proves the ECO netlist equal to the new
-  RTL.
-* The routed base takes the ECO netlist in one stage: the cells that still
-  serve keep their places and wires, the new ones are placed beside their
-  loads, only the nets whose pins changed are routed again, and the detailed
-  router finishes them. The ECO stage then repairs timing if needed, and fill
-  and the final stage follow as in a full build.
-* The top keeps its own cells and wires and takes the new partition's views.
-  The partition's outline, pins and LEF do not change, so the top's layout is
-  release 1.2's.
+  changed registers copied in from a synthesis of the new RTL, up to the
+  registers and ports that it reads, which keep their names
+  (``scripts/eco_netlist.py``). A new register is a scan flop on the clock
+  leaf and scan enable of a neighbour, stitched after it in its chain. Cells
+  that then drive nothing are removed. The equivalence checker proves the ECO
+  netlist equal to the new RTL.
+* The routed base takes the ECO netlist in one stage
+  (``flow/stages/update.tcl``): the cells that still serve keep their places
+  and wires, the new ones are placed beside their loads, only the nets whose
+  pins changed are routed again, and the detailed router finishes them. The
+  ECO stage, fill and the final stage follow as in a full build.
+  ``scripts/eco_changes.py`` counts what changed against the base.
 
-The figures of the ECO and of both grades' release runs are in the README
-(Release 1.3), the runs' records in ``runs/``.
+These scripts stay in the tree, and the Makefile rules that run them are those
+of commit ``d617652``. Release 1.4 changes the spine and the top's clock-tree
+stage as well as the partition, so both levels of both grades were laid out
+again from synthesis.
 
 Open points
 ===========
