@@ -116,8 +116,8 @@ step check_resolved_sdc_selftest make check-resolved-sdc-selftest
 # bump sources, flat timing of both levels in all four contexts, boundary skew and the named
 # reference registers. Its sign-off runs, views and scan simulations run only in the release run
 # (make signoff GRADE=1200). The bump check takes the grade's partition power from its sign-off
-# run (R61: 55.734 mW), as the top's configuration does.
-grade_partition_mw=55.73
+# run (R83: 55.946 mW), as the top's configuration does.
+grade_partition_mw=55.95
 step grade_layout wait "$grade_layout_pid"
 step grade_floorplan make GRADE=1200 check-floorplan
 step grade_routed_esc_codec python3 scripts/check_routed.py esc_codec --reports build/g1200/esc_codec/reports
