@@ -211,17 +211,16 @@ register and their XOR in bit 63, so the host's bit 63 never reaches the bank.
 The check is a 64-bit XOR on the table store's output register, gated by that
 register's valids for the two copies and the ROW_READ, and it sets a new flag
 flop, table_parity, bit 4 of the flag register, which grows from 4 to 5 flops.
-We estimated each tree at six levels after a register, about 200 ps, but
-synthesis built the check from full adders, and the path from the output
-register to the flag flop took about 720 ps at SS, mostly four full-adder sum
-stages. It meets with less to spare than we estimated:
+We estimated each tree at six levels after a register, about 200 ps. Built
+from synthesis with the rest of the partition, the three endpoints meet at SS
+in the final layouts of release 1.4 (runs R84 and R85):
 
 ==========================================  ==========  ==========
 endpoint, setup slack at SS (final layout)  1.05 GHz    1.2 GHz
 ==========================================  ==========  ==========
-``u_flags.flags[4]`` (check)                +34.3 ps    +25.9 ps
-``u_table_store.ram_write_data[63]``        +66.3 ps    +69.8 ps
-``u_egress.response_word[4]``               +331.2 ps   +197.0 ps
+``u_flags.flags[4]`` (check)                +122.1 ps   +123.5 ps
+``u_table_store.ram_write_data[63]``        +158.7 ps   +100.3 ps
+``u_egress.response_word[4]``               +393.2 ps   +269.4 ps
 ==========================================  ==========  ==========
 
 Placed there, neither tree touches the SRAM paths, whose setup and hold rest
