@@ -4,6 +4,24 @@ import sys
 
 from conftest import ROOT
 
+NAMES = os.path.join(ROOT, "tools", "own_names.txt")
+
+
+def listed():
+    """The first tool, option and command of the list, so that this file names none itself."""
+    tools, words = [], []
+    section = None
+    with open(NAMES) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("#"):
+                section = line
+            elif line:
+                (tools if section == "# TOOLS" else words).append(line)
+    option = next(word for word in words if word.startswith("-"))
+    command = next(word for word in words if not word.startswith("-"))
+    return tools[0], option, command
+
 
 def make_tree(tmp_path, files):
     for name, text in files.items():
@@ -17,8 +35,7 @@ def make_tree(tmp_path, files):
 
 def check(root):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_portable.py"), "--root", root,
-                             "--names", os.path.join(ROOT, "tools", "own_names.txt")],
-                            capture_output=True, text=True, timeout=60)
+                             "--names", NAMES], capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout
 
 
@@ -29,25 +46,29 @@ def test_project_passes():
 
 
 def test_own_option_in_a_stage_script_fails(tmp_path):
-    root = make_tree(tmp_path, {"flow/top/cts.tcl": "estimate_parasitics -placement\nrepair_design -case_ports\n",
-                                "tools/hooks.tcl": "repair_design -case_ports\n"})
+    _, option, _ = listed()
+    root = make_tree(tmp_path, {"flow/top/cts.tcl": f"estimate_parasitics -placement\nrepair_design {option}\n",
+                                "tools/hooks.tcl": f"repair_design {option}\n"})
     status, output = check(root)
     assert status != 0
-    assert "FAIL flow/top/cts.tcl:2: -case_ports" in output
+    assert f"FAIL flow/top/cts.tcl:2: {option}" in output
     assert "tools/hooks.tcl" not in output
 
 
 def test_tool_name_in_a_document_fails(tmp_path):
-    root = make_tree(tmp_path, {"doc/notes.rst": "The netlist comes from GateSyn.\n"})
+    tool, _, _ = listed()
+    name = tool.capitalize()
+    root = make_tree(tmp_path, {"doc/notes.rst": f"The netlist comes from {name}.\n"})
     status, output = check(root)
     assert status != 0
-    assert "FAIL doc/notes.rst:1: GateSyn" in output
+    assert f"FAIL doc/notes.rst:1: {name}" in output
 
 
 def test_own_command_in_a_document_fails(tmp_path):
-    root = make_tree(tmp_path, {"doc/notes.rst": "The routed stage ends with check_wiring.\n",
+    _, _, command = listed()
+    root = make_tree(tmp_path, {"doc/notes.rst": f"The routed stage ends with {command}.\n",
                                 "flow/stage.tcl": "repair_design\n"})
     status, output = check(root)
     assert status != 0
-    assert "FAIL doc/notes.rst:1: check_wiring" in output
+    assert f"FAIL doc/notes.rst:1: {command}" in output
     assert "flow/stage.tcl" not in output
