@@ -8,6 +8,107 @@ extracted_timing
 report_timing_summary
 report_slack before
 
+# REFERENCE REGISTER
+# The 1.2 GHz grade's SDC count every port delay from one named register and sign-off from the
+# mean clock arrival, so that register must stay within the budgets' guard band of the mean.
+# Where it lies further than reference_bar from the mean at a corner, its clock pin moves to
+# the leaf net nearby whose sinks lie nearest the mean at every corner.
+if {[info exists reference_bar] && [info exists ::reference_pin]} {
+    if {[info commands mean_clock_arrival] eq ""} { source /opt/signoff/sdc.tcl }
+
+    # ARRIVALS AT EVERY CORNER
+    proc reference_offsets {} {
+        set clock_name [get_name [lindex [all_clocks] 0]]
+        set sinks [::clock_arrival::sinks $clock_name]
+        set reference [get_pins $::reference_pin]
+        set offsets {}
+        set means {}
+        dict for {scene arrivals} $sinks {
+            if {![string match func_* $scene]} continue
+            set mean [::clock_arrival::mean $arrivals]
+            dict set means $scene $mean
+            dict set offsets $scene [expr {[dict get $arrivals $reference] - $mean}]
+        }
+        list $sinks $means $offsets
+    }
+
+    proc worst_offset {offsets} {
+        tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]
+    }
+
+    lassign [reference_offsets] sinks means offsets
+    report_line [format "eco: reference register %s, offset %s ps" $::reference_pin \
+        [join [lmap {scene value} $offsets { format "%s %+.1f" $scene $value }] ", "]]
+
+    if {[worst_offset $offsets] > $reference_bar} {
+        set reference [get_pins $::reference_pin]
+        set inst [[block] findInst [get_full_name [$reference instance]]]
+        set full [get_full_name $reference]
+        set iterm [$inst findITerm [string range $full [expr {[string last / $full] + 1}] end]]
+        set old_net [$iterm getNet]
+        lassign [$inst getLocation] x y
+
+        # LEAF NETS NEARBY
+        # Each register's net is a leaf of the tree, and a net's arrival is the mean of its sinks'.
+        # Only leaves of the register's own tree serve, which the tree builder names after the
+        # net it buffers, since a leaf behind a clock gate would gate the register.
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$old_net getName] -> tree]} {
+            error "eco: $::reference_pin is on [$old_net getName], which is no leaf of the tree"
+        }
+        set leaf_arrivals {}
+        dict for {scene arrivals} $sinks {
+            if {![string match func_* $scene]} continue
+            dict for {pin time} $arrivals {
+                set full [get_full_name $pin]
+                set cut [string last / $full]
+                set sink [[[block] findInst [string range $full 0 [expr {$cut - 1}]]] findITerm [string range $full [expr {$cut + 1}] end]]
+                dict lappend leaf_arrivals [list [[$sink getNet] getName] $scene] $time
+            }
+        }
+        set best {}
+        foreach net [lsort -unique [lmap key [dict keys $leaf_arrivals] { lindex $key 0 }]] {
+            if {$net eq [$old_net getName] || ![regexp {^clknet_leaf_[0-9]+_(.+)$} $net -> net_tree] || $net_tree ne $tree} continue
+            set driver [[[block] findNet $net] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([[block] getDbUnitsPerMicron])}]
+            if {$distance > $reference_radius} continue
+            # The register's own wire adds about reference_wire_ps a micron to the leaf's arrival.
+            set gap 0.0
+            dict for {scene mean} $means {
+                set times [dict get $leaf_arrivals [list $net $scene]]
+                set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean + $reference_wire_ps * $distance}]
+                set gap [expr {max($gap, abs($offset))}]
+            }
+            lappend best [list $gap $distance $net]
+        }
+        if {![llength $best]} { error "eco: no leaf net within $reference_radius um of $::reference_pin" }
+        set best [lsort -real -index 0 [lsort -real -index 1 $best]]
+        foreach candidate [lrange $best 0 4] {
+            report_line [format "eco: leaf %s, %.1f um away, expected %.1f ps from the mean" {*}[lreverse $candidate]]
+        }
+        lassign [lindex $best 0] gap distance net_name
+        report_line [format "eco: reference register moves from %s to %s" [$old_net getName] $net_name]
+
+        # MOVE AND ROUTE
+        set new_net [[block] findNet $net_name]
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        set_global_routing_layer_adjustment $signal_layers $route_adjustment
+        global_route -start_incremental
+        $iterm disconnect
+        $iterm connect $new_net
+        destroy_wires [list $old_net $new_net]
+        global_route -end_incremental
+        route_eco
+        report_line "router violations [router_violations]"
+        extracted_timing
+        lassign [reference_offsets] sinks means offsets
+        report_line [format "eco: reference register after the move, offset %s ps" \
+            [join [lmap {scene value} $offsets { format "%s %+.1f" $scene $value }] ", "]]
+        report_slack "moved"
+    }
+}
+
 if {![targets_missed]} {
     report_line "eco: no violation, no change"
     return
