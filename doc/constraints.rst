@@ -268,7 +268,10 @@ shift mode). The partition's budgets are its own, so its sign-off
 configuration holds each of them 5 ps wider than its SDC. ``make GRADE=1200
 check-reference-offset`` times each level's final layout one corner a session
 and fails if the named register lies more than 5 ps from the mean at any of
-SS, TT and FF.
+SS, TT and FF. Sign-off's extraction can put it further off than the flow's
+(+8.0 against +5.7 ps at FF on the top of run R85), so the top's ECO stage
+moves the register's clock pin to a nearby leaf of its own tree when it lies
+more than 4 ps from the mean at SS or FF by the flow's extraction.
 
 Rebudget from flat timing
 -------------------------
