@@ -8,16 +8,15 @@ notes give what the chip's floorplan, grid, timing and test need. The ports,
 packets, frames, credits, reset and the firmware's table rules are specified
 in the interface specification (Clock, reset and test, Ports of
 chiffchaff_esc, Packets, Pages and segments, Configuration, Coded frame) and
-are not repeated. The final layouts of both levels are those of release 1.1,
-built by its release run R45, and flat timing of both is run R45 too. Both
-levels' sign-off ran in R45 with ``--record``. The partition's passes all 28
-checks that apply (SIGNOFF PASS). The top's passes 27, ``levels`` and
-``goals`` among them, and leaves ``mutants`` (23 of 30 caught) and ``drc``
-open as listed limits of those checks (SIGNOFF OPEN). Release 1.3 changed the
-partition by an ECO on those layouts, with the same verdicts in its release
-runs R75 to R78 (Release 1.3 below). Where a figure below names R45, release
-1.3 gave the same or, for the partition, one within a fraction of a
-picosecond or a tenth of a milliwatt.
+are not repeated. The final layouts of both levels are those of release 1.4,
+laid out from synthesis by its release runs R84 (1.05 GHz grade) and R85
+(1.2 GHz grade) on the floorplan, outline, die, pin placement, grid and
+constraints of the earlier releases. In both runs the partition passes every
+check that applies (SIGNOFF PASS), and the top passes all but ``mutants``
+(23 of 30 caught) and ``drc``, which stay open as listed limits of those
+checks (SIGNOFF OPEN). Figures below that name R45 or R67 were measured on the
+layouts of releases 1.1 and 1.2 and describe what the chip sees in the same
+way, and release 1.4's own figures are in its section (Release 1.4).
 
 The die is 485.892 x 272.160 um (R45) and the partition 195.372 x 131.760 um
 (R45). ``u_codec0`` and ``u_codec2`` stand R0 at x = 274.482 um, ``u_codec1``
@@ -34,18 +33,18 @@ signal pins are on M4, 84 x 24 nm at 0.096 um, since on M6 they landed beside
 the supply straps out of the router's reach. They lie in the middle band
 between the bank pairs' halos (y = 44.54 to 87.22 um), because the bank pairs
 close M4 at the short edges beside them, and the north and south edges have
-none. The placed ranges (R45):
+none. The placed ranges (R84):
 
 ====  ==============================  ====  ==================================
 edge  pins                            bits  y, um
 ====  ==============================  ====  ==================================
-west  ``ing_*``                       70    73.068 to 85.164
-west  ``rst_n``, ``clk``              2     64.428, 68.844
+west  ``ing_*``                       70    73.260 to 81.708
+west  ``rst_n``, ``clk``              2     67.116, 68.652
 west  ``scan_*``                      17    58.860 to 70.572
-west  ``egr_*``                       68    45.132 to 55.020
-east  ``chan_tx0_*``, ``chan_rx0_*``  72    81.900 to 85.260, 76.620 to 81.708
-east  ``chan_tx1_*``, ``chan_rx1_*``  72    73.164 to 76.524, 65.964 to 71.052
-east  ``chan_tx2_*``, ``chan_rx2_*``  72    62.508 to 65.868, 55.212 to 60.012
+west  ``egr_*``                       68    44.940 to 53.196
+east  ``chan_tx0_*``, ``chan_rx0_*``  72    81.900 to 85.260, 76.620 to 81.804
+east  ``chan_tx1_*``, ``chan_rx1_*``  72    71.724 to 76.524, 65.964 to 71.148
+east  ``chan_tx2_*``, ``chan_rx2_*``  72    60.588 to 65.868, 55.212 to 60.108
 east  ``chan_tx3_*``, ``chan_rx3_*``  72    51.756 to 55.116, 44.556 to 49.836
 ====  ==============================  ====  ==================================
 
@@ -53,14 +52,14 @@ On the west edge, which faces the spine, ingress takes the north third of
 the band beside the encode banks, egress the south third beside the decode
 banks, and clock, reset and scan the middle. On the east edge each channel
 port has its own eighth of the band in the LDPC engines' order, which the MY
-instances keep from north to south. The top's pins (R45):
+instances keep from north to south. The top's pins (R84):
 
 ================================  ======  ====================  ======  ====
 pins                              edge    range, um             layers  bits
 ================================  ======  ====================  ======  ====
-``host_in_*``                     south   x 220.428 to 233.100  M5, M7  137
+``host_in_*``                     south   x 219.900 to 233.100  M5, M7  137
 ``clk``, ``rst_n``, ``scan_*``    south   x 233.104 to 252.780  M5, M7  19
-``host_out_*``                    south   x 252.816 to 270.096  M5, M7  132
+``host_out_*``                    south   x 252.816 to 269.916  M5, M7  132
 channels 0 to 3                   east    y 44.556 to 85.260    M4      288
 channels 8 to 11                  east    y 184.956 to 225.660  M4      288
 channels 4 to 7                   west    y 44.556 to 85.260    M4      288
@@ -69,7 +68,7 @@ channels 12 to 15                 west    y 184.956 to 225.660  M4      288
 
 The host and test pins are on the south edge within the spine, where the
 spine registers the host streams and the reset (``clk`` at x = 236.460 um,
-``rst_n`` at 235.836 um). Every channel pin stands at the y of its
+``rst_n`` at 234.396 um). Every channel pin stands at the y of its
 partition's pin, so each channel runs straight across the edge strip through
 one buffer. The block's signals route up to M7 and M8 and M9 carry its
 supply, so the chip routes no signal over it.
@@ -415,3 +414,37 @@ release 1.2 at both grades. For the chip:
   changed partition. The resolved SDC may name other reference registers
   than release 1.2's, since the mean clock arrival moved by a fraction of a
   picosecond.
+
+Release 1.4
+===========
+
+Release 1.4 mends a hang on short SEG_WRITEs and the credit restart at the
+top, and lays both levels of both grades out again from synthesis. For the
+chip:
+
+* Ports, outlines, dies, modes, clocks, memories and constraints are
+  unchanged. Pins lie in the same bands. The ranges of the partition's west
+  and east pin groups moved by up to 3.5 um from release 1.1's, and those of
+  the top's south edge by up to 1.4 um (Pins gives R84's). The LEF, Liberty,
+  netlists, SPEF and resolved SDC of both levels are new.
+* ``host_in_ready`` stays low until ``host_in_credit_init`` falls, for every
+  packet type. A configuration packet offered during that window now waits
+  for it, at most until E+8 (E the first edge that samples ``rst_n`` high).
+* A SEG_WRITE of the wrong length now spoils only its own segment, whatever
+  its length, and the credits come back as for a full one.
+* Scan chains are stitched anew. Partition chain 7 has 1,657 flops and the
+  others 1,656; at the top chain 7 has 9,096 flops and the others 9,091, so a
+  load takes 9,096 cycles, 90.96 us at 100 MHz. The tester's chain
+  definitions come from the new chain lists (``build/LEVEL/scan_chains.txt``).
+* Figures at 1.05 GHz (R84), partition and top: setup +26.2 and +34.9 ps,
+  hold +7.8 and +8.3 ps, 50.83 and 212.73 mW; clock latency 248 and 421 ps
+  at SS; static drop 0.31% and 0.32% (VDD, VSS) in the partition, 1.43% and
+  1.84% over both levels. Flat timing meets every port in all four contexts,
+  worst +69.5 ps (``scan_in`` of ``u_codec2``), hold at least +22.2 ps.
+* Figures at 1.2 GHz (R87), partition and top: setup +19.7 and +15.1 ps,
+  hold +5.9 and +7.7 ps, 55.95 and 234.33 mW; clock latency 270 and 415 ps at
+  SS; static drop 0.36% and 0.31% in the partition, 1.57% and 1.99% over both
+  levels. Flat timing meets every port in all four contexts, worst +30.2 ps
+  (``scan_in`` of ``u_codec2``), hold at least +31.1 ps. The top's named
+  reference register lies +1.4, +4.0 and +4.7 ps from the mean clock arrival
+  at SS, TT and FF, after the ECO stage moved it to another leaf of its tree.
