@@ -769,3 +769,94 @@ beside this table.
      - 0 / 4,422 and 4,314 (all in SRAMs)
      - 25,531 / 132,240
      - both partitions SIGNOFF PASS (30), both tops SIGNOFF FAIL on mutants and drc only (``R75_R79_release.rst``)
+   * - R80
+     - both
+     - layouts of both levels at both grades for release 1.4 from an empty ``build/`` at ``e627cd7``, side by side
+     - +22.3 / +36.5; 1.2 GHz +14.8 / +13.5 (flow)
+     - 0
+     - +8.0 / +8.5; 1.2 GHz +5.6 / +8.2
+     - 0
+     - 0
+     - 25,531 / 132,240
+     - 11 minutes for both grades (``R80_R88_release.rst``)
+   * - R81
+     - partition
+     - 1.05 GHz whole sign-off on R80's build, the bench before the new tests
+     - +26.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 25,531
+     - SIGNOFF PASS (29), 50.83 mW, which the top's configuration takes (``R80_R88_release.rst``)
+   * - R82
+     - top
+     - function checks with mutants at 4 threads, timing CI's step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 23 of 30 in 685 s; the step 11.5 minutes (``R80_R88_release.rst``)
+   * - R83
+     - partition
+     - 1.2 GHz whole sign-off on R80's build at ``632ac7c``
+     - +19.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 25,531
+     - SIGNOFF PASS (29), 55.95 mW, which the grade's top configuration takes (``R80_R88_release.rst``)
+   * - R84
+     - both
+     - 1.05 GHz release run of 1.4 from a clean checkout at ``51deb75``
+     - +26.2 / +34.9
+     - 0
+     - +7.8 / +8.3
+     - 0
+     - 0 / 4,424 (all in SRAMs)
+     - 25,531 / 132,240
+     - partition SIGNOFF PASS (28), top SIGNOFF OPEN on the two tool rows, 50.83 and 212.73 mW, flat +35.9 ps; own checks 7 of 7; recorded (``R80_R88_release.rst``)
+   * - R85
+     - both
+     - 1.2 GHz release run of 1.4 from a clean checkout at ``d4c5d69``
+     - +19.7 / +14.2
+     - 0
+     - +5.9 / +7.7
+     - 0
+     - 0 / 4,326 (all in SRAMs)
+     - 25,531 / 132,240
+     - partition SIGNOFF PASS (28); top SIGNOFF FAIL on sdc (named reference register +8.0 ps from the mean at FF by sign-off, +5.7 by the flow); own checks 7 of 8, check-reference-offset failed (``R80_R88_release.rst``)
+   * - R86
+     - top
+     - 1.2 GHz top's sdc check alone after the ECO stage moved the reference register, at ``078fc97``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sdc passed, 20 of 20 items; reference offsets +1.4, +4.0, +4.7 ps (``R80_R88_release.rst``)
+   * - R87
+     - both
+     - 1.2 GHz release run of 1.4 from a clean checkout at ``078fc97``
+     - +19.7 / +15.1
+     - 0
+     - +5.9 / +7.7
+     - 0
+     - 0 / 4,326 (all in SRAMs)
+     - 25,531 / 132,240
+     - partition SIGNOFF PASS (28), top SIGNOFF OPEN on the two tool rows, 55.95 and 234.33 mW, flat +13.3 ps; own checks 8 of 8; recorded (``R80_R88_release.rst``)
+   * - R88
+     - partition
+     - ``--release`` of both partitions on R84's and R87's builds, side by side at 4 threads
+     - as R84, R87
+     - 0
+     - as R84, R87
+     - 0
+     - 0
+     - 25,531
+     - both SIGNOFF PASS (29), 43 minutes; the tops' ``--release`` runs not made (``R80_R88_release.rst``)
+
