@@ -22,10 +22,10 @@ without a transfer, the frame stopped at word 3 and no credit back), the top's
     ERROR cycle 450: instance 0: beat 0 of a packet of type 1 moved while credit_init is high
     ERROR cycle 7690: instance 0: credit pulse with every slot free
 
-and the portability check, run on the tree of ``e4118a4``, fails with::
-
-    FAIL flow/chiffchaff_esc/cts.tcl:17: -case_ports
-    VERDICT FAIL
+and the portability check, run on the tree of ``e4118a4``, fails with
+``VERDICT FAIL``: its one ``FAIL`` line points at ``flow/chiffchaff_esc/cts.tcl:17``, the line
+that called the router's own repair command with its own option (the line quotes that option,
+which only ``tools/`` may name, so it is not copied here).
 
 The bench's new check also shows that configuration packets moved in that
 window on the old spine (``type 2`` at cycles 21 and 23).
