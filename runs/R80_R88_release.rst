@@ -198,6 +198,22 @@ and R87's builds, side by side at 4 threads, 43 minutes each::
 The tops' ``--release`` runs were not made: with the two ``tool:`` rows open
 they can only fail on them, and R84 and R87 judged every other check.
 
+CI runs
+=======
+
+Each a full ``.ci/run`` from a clean clone with an empty HOME:
+
+* at ``078329a``: 3 of 46 failed, the portability check and the own checks'
+  tests, on the portability check's own test file, which named a tool in its
+  bad inputs (mended in ``c9b33a7``), and the 1.2 GHz grade's reference
+  register check, R85's miss (mended in ``078fc97``);
+* at ``078fc97``: 46 of 46 passed in 45 minutes, beside R87;
+* at ``d314d04``: 2 of 46 failed (``portable`` and ``check_tests``, 2,696 s):
+  this record quoted the portability check's ``FAIL`` line, which names the
+  router's own option, outside ``tools/`` (mended in ``1274428``);
+* at ``1274428``: 46 of 46 passed in 45 minutes, the top's mutant check
+  OPEN under its pending row.
+
 Unchecked here: the bench runs at 8 lanes only; the figures of the credit
 wait, carry-run pause and flag timing in the interface specification were
 measured with probes in a copy of the bench, not by the committed one.
